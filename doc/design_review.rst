@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a second time later. Each row gives the
+failing case that was shown, its severity, the fix now in the specification and what covers it. Test names are runs of
+the testbench (``+test=NAME``), described in the test plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A 4-entry result queue, with a group waiting for room for all four results, lets group g+1 start only when group
+       g's last result has left, near cycle 168, which is 42 cycles a job. Counting only the entries present loses a
+       result when ``res_ready`` falls at cycle 129.
+     - 8-entry result queue. A group reserves four places when it starts and each place is returned at its result's
+       handshake.
+     - ``workload`` (cycles per job), ``stalls`` (long ``res_ready`` stalls, no result lost)
+   * - R2
+     - high
+     - A window half opened only when full or flagged deadlocks an upstream that sends one window and waits for its job.
+     - A half also closes when the next job waits for a completely written window in it and the other half is free.
+     - ``single``
+   * - R3
+     - high
+     - Two 84 um source macros stacked need 168 um plus halos in a core near 170 um tall, and the north row and west band
+       together need about 244 um of a 238 um width.
+     - Source macros side by side or turned, clear of the southwest corner, halos on every macro, checked at the outline
+       of the first synthesis.
+     - floorplan and placement at the real outline, with the floorplan check
+   * - R4
+     - high
+     - A 12-bit signed window row reaches only 2047, so row 4300 of a 4320-line picture reads as 204 and is never clamped.
+     - 14-bit signed window row, 13-bit vector difference components, 13-bit picture height.
+     - the job word's layout; the row-clamping tests at 1080, 2160 and 4320 lines (row-clamping revision, not built yet)
+   * - R5
+     - medium
+     - With fewer than 8 lanes a pass needs two rounds and a fixed pass-2 slot at cycle 64 is missed. A ninth lane idles.
+     - The scheduler spreads a pass over ``ceil(8 / LANES)`` rounds and starts pass 2 at ``64·ROUNDS`` cycles, once pass 1
+       has resolved. 8 lanes planned.
+     - cell count at 8 lanes; RTL elaborated at 4 and 9 lanes
+   * - R6
+     - medium
+     - The first latency table had no pipeline stages, leaving 3 cycles of margin where 8 were claimed.
+     - Timeline rebuilt from stage counts, with a cost unit budget of 16 cycles and the winner by cycle 61 of 64.
+     - assertion in the selector that every pass-1 winner is registered within 64 cycles of acceptance, checked in every
+       run; placed timing of the cost unit
+   * - R7
+     - medium
+     - An integer-position accumulator fed straight from the window took four of the eight samples a cycle, and its
+       source stream differed from the lanes'.
+     - An integer lane with the lanes' output buffer and accumulator, in step with the lanes, on the same source stream.
+     - ``integer``
+   * - R8
+     - medium
+     - A core reset shorter than a ``pclk`` period during an APB write leaves ``apb_pready`` low for ever.
+     - A request high when the core leaves reset gets an error acknowledge. ``rst_n`` lasts at least three ``pclk``
+       periods so the APB side sees every core reset.
+     - ``reset_xfer``
+   * - R9
+     - medium
+     - With ``scan_en`` fixed in the flow's constraints, chain hops between gated and ungated leaves get no hold repair
+       and miss by about 40 ps at FF.
+     - The flow's constraints leave ``scan_en`` free. The sign-off constraints fix it by mode.
+     - sign-off timing in ``shift`` at FF; scan shift simulation through every chain (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The source half release rule fails under both readings. Freed at acceptance of the last job, the half is
+       overwritten by the next CTU before that job's pass 2. Freed at the end of its pass 2, a job of the CTU after next,
+       presented meanwhile, finds the half full and is scored against the old CTU.
+     - Accepting a last-job flag bars further jobs from the half. The half takes the next CTU only after that job's
+       pass-2 source read, and takes jobs again only once that CTU is complete.
+     - ``ctu_small`` (CTUs of one job, the next CTU's jobs presented early)
+   * - S2
+     - high
+     - In the row-clamping revision, a window that starts below the picture (row 1072, vector +20, window rows 1088 to
+       1104 of a 1080-line picture) has no valid row to clamp to, and the valid-row count is −8.
+     - The reference cache sends such a window with the last picture row as its row 0, and the valid-row count is at
+       least 1.
+     - a row-clamping test with the whole window below the picture (row-clamping revision, not built yet)
+   * - S3
+     - high
+     - Port delays counted from the ``clk`` pin with no outside latency leave ``ref_ready`` 320 ps after the pin, which a
+       register at 380 ps of insertion misses. Counted from the registers' mean arrival, the block passes but hands the
+       chip a latency it must match.
+     - Open. The sign-off constraints count port budgets from the mean arrival at the registers, and the integration
+       notes hand over that arrival for each corner. The clock tree targets an insertion delay that also meets the
+       budgets with no outside latency.
+     - a timing check of every port against the ``clk`` pin with no outside latency, on the routed layout (not run yet)
+   * - S4
+     - high
+     - An APB write to a distortion coefficient between a job's pass-1 and pass-2 costs compares costs under two
+       settings. An APB lambda access and a job's lambda read can meet in the single-port macro with no priority.
+     - Coefficient and SSIM constant writes take effect at the cost unit only between groups. The job's lambda read has
+       priority and the APB access is performed in the next cycle.
+     - ``apb`` (every result equals the old or the new setting's, switching once)

@@ -1,0 +1,287 @@
+Poerava-SPCE specification
+==========================
+
+Poerava-SPCE refines one integer motion vector per job to quarter-pel precision. A job names an 8x8 luma block of a
+source CTU and comes with a 17x17 reference window from the reference cache. The engine scores 17 candidate offsets around
+the integer vector with a perceptual cost (SSIM and an activity-weighted SSE, plus lambda times the vector bits) and returns
+the best. The block runs at 1.47 GHz (680 ps) on ASAP7 and is implemented flat as one level, ``spce``.
+
+What the ports and registers show is given in the interface document, which is part of this specification. This document
+describes how the block is built: the schedule, the units and their timing, the memories, clocks and resets. The floorplan
+is described in the floorplan document.
+
+Throughput
+----------
+
+A round is 16 cycles in which every lane scores one candidate of one job, four samples a cycle. With 8 lanes, pass 1 of a
+job (the integer position in the integer lane and eight half-pel candidates in the lanes) takes one round and pass 2 (eight
+quarter-pel candidates) another, so a job costs 32 cycles. One 8K60 channel needs 7680 · 4320 · 60 / 64 = 31.1 M blocks a
+second for each engine, which is 47.3 cycles a job at 1.47 GHz, so 8 lanes leave a margin of about 1.5.
+
+The lane count is the parameter ``LANES``, from 4 to 9. A pass needs ``ROUNDS = ceil(8 / LANES)`` rounds, so 4 to 7 lanes
+take 64 cycles a job, which misses 8K60, and a ninth lane idles. ``LANES = 8`` is the planned value.
+
+Scheduling
+----------
+
+Rounds are issued in groups of four job slots, A to D. With ``ROUNDS = 1`` the group is eight rounds, 128 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - work
+     - A pass 1
+     - B pass 1
+     - C pass 1
+     - D pass 1
+     - A pass 2
+     - B pass 2
+     - C pass 2
+     - D pass 2
+
+In general slot ``k`` takes pass-1 rounds ``k·ROUNDS`` to ``k·ROUNDS + ROUNDS − 1`` and pass-2 rounds
+``(k + 4)·ROUNDS`` onwards, so pass 2 starts ``64·ROUNDS`` cycles after the job was accepted. Within a pass, round ``u``
+gives lane ``l`` the candidate ``u·LANES + l`` of that pass, when it exists. The pass-1 winner is needed at the start of
+pass 2 and is known 61 cycles after the last pass-1 round starts, which is in time for every ``LANES`` from 4 to 9.
+
+A job is accepted in the first cycle of its first pass-1 round, and that cycle is the job's acceptance. A group starts when
+a job can be accepted and four places of the result queue are free. The group reserves those four places, and each is
+returned when its result leaves the block. Once started, a group runs all its rounds. A slot whose job cannot be accepted
+in its round stays empty, and its rounds are empty rounds. With ``res_ready`` high, group ``g + 1`` starts at cycle 128 of
+group ``g`` while three of group ``g``'s results are still in the pipeline, which is why the queue has eight places.
+
+The lanes, accumulators, cost unit and selector form a pipeline of fixed latency without back-pressure. Every unit takes
+its work from a round-start event and counts cycles from it.
+
+Round timeline
+--------------
+
+Cycle ``T`` is the first cycle of a round. Times are in cycles after ``T``, and a signal "at ``T + n``" is held in a
+register that is valid during cycle ``T + n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at
+     - event
+     - unit
+   * - T
+     - round start: job slot, pass, lane offsets and lane enables to the lanes and cost unit
+     - job control
+   * - T, T+3, ... T+15
+     - window line ``k`` read from the eight banks of the job's half, at ``T + 3k``
+     - window address generator
+   * - T to T+7
+     - source rows 0 to 7 of the block read, one a cycle
+     - source buffer
+   * - T to T+3
+     - the four 4x4 sums words of the block read (pass 1 only), and the lambda entry
+     - source buffer, register file
+   * - T+3 to T+18
+     - window row ``t`` on the row broadcast at ``T + 3 + t``
+     - reference buffer
+   * - T+3 to T+10
+     - source row ``k`` on the source broadcast at ``T + 3 + k``
+     - source buffer
+   * - T+12
+     - the job's source sums and quadrant weights
+     - source buffer
+   * - T+35 to T+43
+     - candidates leave the lanes through the hand-off chain, one a cycle, integer lane first
+     - lanes
+   * - by T+59
+     - the last candidate's distortion, SSIM and SSE leave the cost unit
+     - cost unit
+   * - by T+61
+     - the running best after the round's last candidate is registered
+     - selector
+   * - by T+62
+     - pass-2 offsets of the job's slot available to job control
+     - selector
+
+The window line read at ``T + 3k`` is held in the read registers for three cycles, during which the row select passes its
+rows ``3k``, ``3k + 1`` and ``3k + 2`` to the broadcast register in turn. Every lane scores the same job in a round, so the
+row select is common and the broadcast carries one row of 16 samples (columns 0 to 15, 160 bits) rather than the whole
+512-bit line.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - job control
+     - ``spce_job_ctrl``
+     - job acceptance, groups, rounds and slots, result credits
+   * - window loader
+     - ``spce_ref_buffer``, ``spce_window_addr``, ``spce_src_buffer``
+     - reference fill into the 16 window macros, window line reads and row broadcast, source fill with the 4x4 sums and
+       weights, source rows and sums for each round
+   * - lanes
+     - ``spce_lanes``, ``spce_lane``, ``spce_interp``, ``spce_int_lane``, ``spce_accum``
+     - interpolation and the five accumulators of every candidate, the integer lane and the hand-off chain
+   * - cost unit
+     - ``spce_cost``, ``spce_recip``
+     - SSIM through the pipelined reciprocal, the weighted SSE, the distortion
+   * - selector
+     - ``spce_select``
+     - rate, cost, running best, pass-2 offsets, the result queue
+   * - register file
+     - ``spce_apb`` (``pclk``), ``spce_regs`` (``clk``)
+     - APB slave, the handshake to the core, registers and the lambda table
+
+Wrappers keep the kit's cells out of the units: ``spce_sram_128x64``, ``spce_sram_256x128``, ``spce_sram_256x64``,
+``spce_sram_64x21``, ``spce_clock_gate``, ``spce_sync`` and ``spce_reset_sync``.
+
+Lanes
+~~~~~
+
+A lane takes one window row a cycle from the row broadcast. Its horizontal stage has eight 8-tap filters, one for each
+block column, and forms the row's eight ``H`` values in each cycle of rows 0 to 15. A nine-row shift register of ``H``
+rows feeds eight vertical filters, which form prediction row ``j`` once ``H`` row ``j + 8`` is in. A candidate with
+``ny = −1`` takes its taps one row earlier in the register, and one with ``py = 0`` takes row ``j + 4`` unfiltered, so
+every candidate's prediction rows come out in the same eight cycles. A four-row output buffer turns the eight samples a
+cycle into four a cycle, and the accumulators then take 16 cycles, the left half of each row before the right half.
+
+The integer lane selects columns 4 to 11 of each row and delays them to match the lanes, so it needs no filters. It feeds
+the same output buffer and accumulator and scores only in the first round of pass 1.
+
+The source rows pass through a shared delay buffer in the lane array and are broadcast to every accumulator four samples a
+cycle, in step with the predictions. The accumulators form ``sum_p``, ``sum_pp``, ``sum_ps``, ``sse`` and ``wsse``. The
+quadrant weights reach the lanes with the job's sums. At the end of the round each lane loads its five sums into its stage
+of the hand-off chain, which shifts towards the cost unit one stage a cycle, so the cost unit receives one candidate a
+cycle without a nine-way mux.
+
+Cost unit
+~~~~~~~~~
+
+The cost unit accepts one candidate a cycle and has a fixed latency of at most 16 cycles. Its stages are the two
+multiplies ``A·B`` and ``A²``, the SSIM terms, normalisation of the denominators, the table lookup and Newton-Raphson step
+of the reciprocal, the two ratio products, the SSIM product and the distortion. The job's ``B`` terms come with the sums.
+The constants ``c1``, ``c2``, ``k_sse`` and ``k_ssim`` are taken from the register file when the first round of a group
+enters the cost unit, and each pipeline stage switches to the new values as that round reaches it, so a group is scored
+under one setting even while the previous group drains.
+
+Selector
+~~~~~~~~
+
+The selector adds the rate to each candidate's distortion in one stage and compares the cost with the slot's running best
+in the next. The compare and select of the 24-bit cost is one cycle and is never pipelined. The first candidate of a job
+sets the best unconditionally. After the last candidate of pass 1, the winner's offset gives the pass-2 offsets. After the
+last candidate of pass 2, the result enters the result queue. The rate depends only on the job and the offset, so it is
+formed while the candidate is in the cost unit.
+
+Register file
+~~~~~~~~~~~~~
+
+``spce_apb`` runs on ``pclk`` and holds the APB side of the handshake. ``spce_regs`` runs on ``clk`` and holds the
+registers and the lambda macro. Request, address, write flag and data cross to ``clk`` with only the request
+synchronized, since the others are held stable while it is high. The acknowledge, read data and error flag cross back in
+the same way. The core side ignores a request until it has seen the request low once after reset, so a request that was
+high when the core left reset gets an error acknowledge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - window buffer
+     - fakeram7_128x64
+     - 16
+     - 8 banks x 2 halves; word ``8s + k`` of every bank of a half holds line ``k`` of the window in slot ``s``, bank
+       ``b`` holding line bits ``64b + 63`` to ``64b``
+   * - source CTU
+     - fakeram_256x128
+     - 4
+     - 2 halves x 2 macros; beat ``b`` of a CTU is word ``b mod 256`` of macro ``b div 256`` of its half
+   * - source sums
+     - fakeram_256x64
+     - 2
+     - one per half; word ``16·(row div 4) + (column div 4)`` holds the 4x4 block's sum in bits 13:0, sum of squares in
+       bits 37:14 and weight in bits 42:38
+   * - lambda
+     - fakeram7_64x21
+     - 1
+     - word ``qp`` holds lambda
+
+Reads of a window line use all 8 banks of one half, and the fill writes the other half, so no macro sees a read and a
+write together. The source macros of a half are read only while the half is full or draining, and written only while it
+fills. Each macro's read data is valid in the cycle after the read and is captured in a register there. The fakeram
+models are typical-only, so every timing and power figure that involves them is an estimate. The kit ships no behavioural
+model for fakeram7_128x64, so the project has its own.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - hold, setup uncertainty
+   * - ``clk``
+     - 680 ps
+     - 5 ns
+     - 8 ps, 20 ps
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 5 ns
+     - 8 ps, 300 ps
+
+Both clocks exist in both modes, each from its own port, and nothing muxes clocks. OCV is 5% early and late on cells and
+nets, and 10% on the macros, which have a typical view only.
+
+Every flop has a synchronous reset or none, because no scan flop of the kit has an asynchronous one. Each reset port goes
+through a two-flop ``spce_reset_sync`` in its own domain. Datapath registers have no reset, and every valid bit and state
+register has one. The APB side also takes ``rst_n`` through a ``spce_reset_sync`` on ``pclk``, so that it sees the core
+reset, which is why ``rst_n`` is specified at three ``pclk`` periods at least.
+
+Clock gates are ASAP7 ICG cells behind ``spce_clock_gate``: one for each lane, one for the integer lane, one for the cost
+unit and one for each group of fill and read registers. Their test enable is ``scan_en``. Full scan has 16 chains stitched
+by placement, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain ends on a synchronizer's first stage. The
+flow's own constraints leave ``scan_en`` free, so that functional and shift paths are both timed and repaired, including
+hold on chain hops between gated and ungated leaves. The sign-off constraints of ``func`` and ``shift`` set it by case
+analysis.
+
+Verification
+------------
+
+The reference model is written from this specification and the interface document before the RTL. It is bit-exact and
+gives every expected result of the testbench. The testbench is self-checking and drives every interface with random stalls.
+Its runs and what each covers are listed in the test plan.
+
+Row-clamping revision
+---------------------
+
+The base revision relies on the reference cache to pad pictures of 1080 lines. The customer's next cache drops that
+padding, so a second revision adds row clamping after netlist freeze, as an ECO on the routed database. A 13-bit
+``HEIGHT`` register (0x020) holds the picture height in lines. At acceptance the window address generator takes the job's
+``window_row`` and keeps a valid-row count ``v = HEIGHT − window_row`` for each of the four slots in flight, limited to
+the range 1 to 17. Window rows from ``v`` onwards are replaced by row ``v − 1``, which changes the line address and the row
+select of those rows. A height of zero leaves the base behaviour.
+
+A window that starts at or below the picture's last row has no row inside the picture. The reference cache then sends the
+last picture row as the window's row 0, and the count of 1 makes every row a copy of it. For example, with a height of
+1080, a block at row 1072 and a vertical integer vector of +20 has ``window_row = 1088`` and a count of 1.
+
+The change needs the height register, four counts, and a compare and mux on the line address and row select, which is
+under 200 cells added and 600 moved. Macros, the clock tree and the power grid stay as they are, and the new flops join
+existing clock leaves and scan chains.
