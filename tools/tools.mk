@@ -1,0 +1,119 @@
+# Tool commands and options for every step of the build
+#
+# The Makefile names steps, inputs and outputs; what runs them, and how, is set here.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+VERILATOR ?= verilator
+SIGNOFF ?= signoff
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF)
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x21
+
+# Synthesis
+# tools/synth.tcl reads its inputs from the environment. The run record makes the exit code tell whether the run ended.
+define run_synthesis
+	@echo "synthesis: $(DESIGN), LANES=$(LANES), into $(SYNTH_DIR)"
+	@SYNTH_TOP=$(DESIGN) SYNTH_LANES=$(LANES) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-4]' $(SYNTH_DIR)/synth.log || true
+endef
+SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
+
+# Layout
+# Each stage script of flow/ runs in a session of its own and reads the stage before it.
+define run_layout
+	@echo "layout: $1, log in $(BUILD)/$1/$1.log"
+	@SPCE_BUILD_DIR=$(BUILD) SPCE_NETLIST=$(SYNTH_NETLIST) SPCE_FLOW_SDC=$(FLOW_SDC) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$1/$1.log flow/$1.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$1/$1.log; exit 1; }
+endef
+
+# Netlist of a layout stage, for the equivalence check; physical cells are left out.
+define write_layout_netlist
+	@echo "netlist: $1 to $2"
+	@NETLIST_DB=$1 NETLIST_FILE=$2 $(LAYPNR) -exit -no_init -no_splash tools/netlist.tcl > $(dir $2)netlist.log 2>&1 \
+	  || { tail -20 $(dir $2)netlist.log; exit 1; }
+endef
+
+# Equivalence
+# The reference is the RTL as words, without scan_out, which the RTL ties low and the layout drives from the chains.
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real folder with inputs in in/.
+EQ_VT := LVT RVT SLVT
+EQ_LIBS := $(foreach vt,$(EQ_VT),$(wildcard $(foreach group,SIMPLE AO OA INVBUF,$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
+
+define run_reference
+	@echo "reference: the RTL without scan_out, into $(EQ_DIR)/in/ref.v"
+	@$(GATESYN) ref --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+endef
+
+# Scan outputs come off a copy of the netlist too, as plain wires; a netlist without the port fails.
+define remove_scan_outputs
+	@echo "netlist: $1 without scan_out, into $2"
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); end = text.index(");") + 2; \
+	  head, ports = re.subn(r",\s*scan_out\b|\bscan_out\s*,", "", text[:end], count=1); \
+	  body, outputs = re.subn(r"\boutput(\s+\[15:0\]\s+scan_out\s*;)", r"wire\1", text[end:], count=1); \
+	  sys.exit("no scan_out port in " + sys.argv[1]) if ports + outputs != 2 else open(sys.argv[2], "w").write(head + body)' $1 $2
+endef
+
+# Two clocks need control_rule off, so glitches and crossings are left to sign-off's crossing check.
+define write_equivalence_job
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
+endef
+comma := ,
+space := $(subst ,, )
+
+define run_equivalence
+	@echo "equivalence: $(EQ_DIR)/run.log"
+	@cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log; exit $$status
+endef
+
+# Lint
+# The kit's cell and macro models only give the RTL its leaf modules, so their own warnings are turned off.
+LINT_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/fakeram7_128x64.sv \
+	$(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_64x21.v
+
+define run_lint
+	@printf '`verilator_config\nlint_off -file "$(PLATFORM_DIR)/*"\n' > $(LINT_DIR)/kit.vlt
+	@echo "lint: $(words $(RTL_FILES)) files of rtl/"
+	@$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(DESIGN) -GLANES=$(LANES) \
+	  $(LINT_DIR)/kit.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES)
+endef
+
+# Sign-off
+define run_signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $1
+endef
+
+# Layout checks, on a stage's database
+define run_layout_check
+	CHECK_DB=$1 $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_CHECK)
+endef
