@@ -1,0 +1,82 @@
+# spce sign-off constraints, scan shift mode (ps, fF)
+
+# Clocks
+# The tester shifts both domains at 200 MHz, each clock from its own port.
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Mode
+# Shift holds scan_en high, so every scan flop takes its chain input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The fakeram macros have a typical view only, so they take 10%.
+set macros [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128 */fakeram_256x64 */fakeram7_64x21}]
+set_timing_derate -cell_delay -early 0.90 $macros
+set_timing_derate -cell_delay -late 1.10 $macros
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Port budgets, 40% of the shift period from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# clk: job in, reference fill, source fill, result out
+set core_inputs [get_ports {job_valid job_data[*] ref_valid ref_data[*] src_valid src_data[*] res_ready}]
+set core_outputs [get_ports {job_ready ref_ready src_ready res_valid res_data[*]}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# pclk: APB3
+set_input_delay {*}$apb -max 2000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Scan, chains 0 to 14 on clk and chain 15 on pclk
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
+
+# Resets
+# rst_n and presetn assert asynchronously and reach only two-flop synchronisers (rst_n also the one on the APB
+# side that watches the core reset), so their wires are bounded to one core period instead of timed to a clock.
+set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB request to the core
+# The request enters clk through spce_sync, and address, write flag and data are held while it is high, so every
+# pclk to clk path is bounded to one core period, which keeps the data ahead of the synchronised request.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Core acknowledge to APB
+# The acknowledge enters pclk through spce_sync and read data and error are held while it is high, so every clk to
+# pclk path gets the same bound.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
