@@ -1,0 +1,242 @@
+Poerava-SPCE floorplan
+======================
+
+The block is a flat rectangle, wider than tall, with its 23 SRAM macros along the north and west edges and the lane
+array in the open area between them. The 16 window banks stand in a row under the north edge, where the reference fill
+arrives, and the four source CTU macros stand in the west beside the job and source fill pins. The lanes, the cost unit
+and the selector take the middle and the east, the APB logic the south. The clock enters at the southwest corner. The
+layout scripts are in ``flow/``. Each stage reads the previous stage's database, and the floorplan stage reads the
+synthesized netlist.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist, not from a guess. The floorplan stage adds up the area of the netlist's
+cells and of the macros, adds the taps that the rows will need, and divides by the starting utilization of 62%. The
+rectangle then takes a width of ``sqrt(1.4 * area)``. The row count is rounded to a multiple of 8 (2.16 um), so that the
+top edge of the core, where the bank macros stand, lies on the M4 track grid of their pins. The die is the core plus a
+margin of 2.16 um on each side for the pins.
+
+.. list-table:: Outline at the plan's estimate and at the current netlist
+   :header-rows: 1
+
+   * - figure
+     - plan estimate
+     - current netlist
+   * - cells
+     - 82,000, about 12,300 um2
+     - 187,021, 27,383 um2
+   * - macros
+     - 12,863 um2
+     - 12,863 um2
+   * - core at 62%
+     - about 238 x 170 um
+     - 302.94 x 216.00 um
+   * - die
+     - about 242 x 175 um
+     - 307.26 x 220.32 um
+
+The current netlist has more than twice the cells of the plan's estimate, mainly in the interpolators, so its outline is
+larger than planned. The arrangement below does not depend on the size, and the widths it needs were checked at the smaller outline.
+Once the RTL is frozen, ``core_width`` and ``core_height`` in ``flow/config.tcl`` fix the outline, and the netlist no
+longer sets it.
+
+Macros
+------
+
+Every macro has its pins on one edge, on M4, and blocks M1 to M4 over its whole area. Each macro is therefore placed so
+that its pin edge faces a channel, and two macros that share a channel are mirrored about it. Only R0 and MY are used.
+A mirror about the x axis would move the pin centres off the 48 nm M4 grid (the 128x64 macro is 21.6 um tall, and
+21.6 - 0.06 um is not a multiple of the track pitch from the die's corner), and a quarter turn would put the horizontal
+M4 pins on a horizontal edge. Macro positions are found by instance name, so the script places the netlist's own
+instances whatever their order.
+
+.. list-table:: Macro arrangement
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - banks 0 to 7, two halves each (16 x 128x64)
+     - north edge, flush with the core's top, pairs (0,1), (2,3), (4,5), (6,7) east of the sums macros, half 1 above half 0
+     - even bank MY, odd bank R0
+   * - source CTU (4 x 256x128)
+     - west edge, flush with the core's west side, half 0 pair then half 1 pair side by side, top 14.04 um under the banks
+     - part 0 MY, part 1 R0
+   * - source sums (2 x 256x64)
+     - northwest corner, flush with the top and west
+     - half 0 MY, half 1 R0
+   * - lambda (64x21)
+     - east edge, at 45% of the height, next to the result pins
+     - R0
+
+The north row needs 2 x 16.72 + 10 + 2 um for the sums pair and 4 x (2 x 16.72 + 12) + 3 x 2 um for the banks, 233.2 um
+in all, which fits the planned 238 um core. Any width left over goes to the four bank channels, which carry the 512-bit
+broadcast south. The CTU macros are 84 um tall, so they cannot stand two high in a 170 um core with the bank row above
+them. Side by side, the two pairs take 4 x 16.72 + 2 x 10 + 2 = 88.9 um of width and stand in the west band under the
+bank row. In the planned core their bottom edge is about 28 um above the south edge, which leaves the southwest corner to
+the clock entry, the job controller and the APB logic.
+
+.. list-table:: Channels and margins
+   :header-rows: 1
+
+   * - space
+     - width
+     - holds
+   * - bank channel (pin edges of a pair)
+     - 12 um or more
+     - half-select muxes, read registers, fill data, the start of the broadcast
+   * - CTU channel
+     - 10 um
+     - CTU write data and read registers
+   * - sums channel
+     - 10 um
+     - sums write and read registers
+   * - between the halves of a bank
+     - 0.96 um
+     - nothing (pins next to an abutting macro cannot be entered on M4)
+   * - between pairs (backs)
+     - 2 um
+     - nothing
+   * - CTU top to bank row
+     - 14.04 um
+     - source loader and sums logic (rows under 14 um beside a macro get no taps)
+   * - halo around every macro
+     - 2 um
+     - no rows
+
+Rows are cut 2 um around every macro, so no cell can be placed in a halo. The channels carry no placement blockage. A
+partial blockage over a channel would cover the taps and end caps of its rows, which the placement check refuses, and a
+soft one would keep the read registers and muxes out of the channels that the plan puts them in.
+
+Regions
+-------
+
+Two groups of registers are kept in regions, and their logic follows them at placement. Only registers keep their
+module's name in the flat netlist, so a region names registers.
+
+The window address generator drives the read address of all 16 banks, so its registers are kept in a region of
+60 x 22 um under the middle of the bank row. Inside that region a soft blockage of 20 x 12 um stays free of cells at
+global placement. It is the room for the row-clamping change, which adds a height register, a row count for each job
+in flight and a compare and mux on the line address, under 200 cells.
+
+The cost unit and the selector gather the lanes' results and drive the result pins, so their registers are kept in a
+band 70 um wide along the east edge, under the bank row, beside the lambda macro and the result pins. Left free, the
+placer drew them to the southwest, next to the register file, 250 um from the result pins.
+
+Pins
+----
+
+Pins are placed by interface edge, on M5 on the north and south edges and on M6 on the east and west edges. Both layers
+pass over the macros, which block only M1 to M4, so the job and source pins reach the logic over the CTU macros.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - range along the edge
+   * - north
+     - ``ref_*``
+     - over the bank row
+   * - west
+     - ``src_*``
+     - over the CTU macros
+   * - west
+     - ``job_*``
+     - between 4% of the height and the CTU macros
+   * - east
+     - ``res_*``
+     - 20% to 80% of the height
+   * - south
+     - ``clk``
+     - 1 um from the core's southwest corner
+   * - south
+     - ``rst_n``, ``pclk``, ``presetn``
+     - 1% to 6% of the width
+   * - south
+     - ``apb_*``
+     - 6% to 40% of the width
+   * - south
+     - ``scan_en``
+     - 45% to 55% of the width
+   * - south
+     - ``scan_in[k]``, ``scan_out[k]``
+     - chain k's strip (chains 0 to 14), 20% to 30% for chain 15
+
+Signals route on M2 to M7, and M1 is left to the cell pins and rails. Nets of the clock tree above its leaves route on M5 to
+M7, so that the trunk from the southwest corner to the lane array runs on the upper layers.
+
+Power grid
+----------
+
+The grid is fed from the M9 straps, which are the block's supply pins. M8 and M9 carry nothing else.
+
+.. list-table:: Power grid (VDD and VSS alike)
+   :header-rows: 1
+
+   * - layer
+     - kind
+     - width
+     - pitch of a pair
+   * - M1, M2
+     - rails on the rows
+     - 18 nm
+     - 0.54 um
+   * - M5
+     - vertical straps
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical straps
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - horizontal straps
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - vertical straps, pins
+     - 1.6 um
+     - 21.6 um
+
+The M2 rails reach the M5 straps through stacked vias. The macros' supply pins are M4 bars across their whole width,
+which the M5 straps cross, so every macro is joined by V4 vias wherever a strap passes over it. Two via arrays are spread
+for the deck: V6 between M6 and M7 at a cut pitch of 78 nm (V6 needs 45 nm of spacing) and V8 between M8 and M9 at
+114 nm. VDD and VSS straps on M8 and M9 stand 1.2 um apart, since wires as long as the core need 1 um. The platform
+gives M8 and M9 no resistance, so the flow sets them to 8.4 and 8.9 mohm a square for its own estimates.
+
+Scan chains
+-----------
+
+Every register becomes a mux-scan flop after the floorplan, keeping its name, drive and threshold voltage. After the
+first global placement the clk registers are cut into 15 vertical strips of equal count, from west to east, one a chain.
+A chain runs north through the west half of its strip and back south through the east half, so that it starts and ends
+near its own pins on the south edge. Chain 15 holds the pclk registers. A chain never ends on a synchroniser's first
+stage (a register fed by ``rst_n``, ``presetn`` or the other clock's register). Such a register gives the end to the
+last other register of its chain. ``scan_en`` reaches every SE pin and clock gate through a buffer tree built by the
+electrical repair.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, the corner farthest from the lanes. Nets of the tree above the leaves route
+on M5 to M7, and the tree is built of SLVT buffers under a BUFx24 root, to stay within the insertion delay of 380 ps
+and the skew of 60 ps. Each SRAM clock pin gets a buffer of its own at the pin before the tree is built. The tree
+builder treats that buffer as a gate and balances the branch behind it with the registers, so the macros are clocked
+with the register tree rather than on an early tree of their own. After the tree the constraints are read again, so
+that port budgets count from the registers' mean clock arrival.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's settings to this document: the settings
+(utilization, aspect, routing layers, chain count), the outline (aspect within 0.05 of 1.4, starting utilization
+within one point of 62%), each macro's orientation, edge and open channel at its pins, rows clear of the halos, the
+room for the row clamp, every pin on its edge and the clock pin within 10 um of the southwest corner, and the 16 chains
+traced from ``scan_in`` to ``scan_out`` with their clocks and last registers. ``tests/cases/floorplan_bad.tcl`` turns a
+bank away from its channel, moves a reference pin to the south edge and cuts a chain, and the check fails on each.

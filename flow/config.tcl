@@ -1,0 +1,91 @@
+# Settings of the layout flow, by stage
+
+# Design and paths
+set design spce
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+
+set build_dir [file join $project_dir build spce]
+if {[info exists ::env(SPCE_BUILD_DIR)]} {
+  set build_dir [file normalize $::env(SPCE_BUILD_DIR)]
+}
+set netlist_file [file join $build_dir synth spce.v]
+if {[info exists ::env(SPCE_NETLIST)]} {
+  set netlist_file [file normalize $::env(SPCE_NETLIST)]
+}
+set sdc_file [file join $project_dir constraints spce_flow.sdc]
+if {[info exists ::env(SPCE_FLOW_SDC)]} {
+  set sdc_file [file normalize $::env(SPCE_FLOW_SDC)]
+}
+
+set thread_count 8
+
+# Libraries
+# The first threshold voltage gives the taps.
+set vt_tags {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+set corner_libraries {slow SS fast FF}
+set macro_masters {fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x21}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# Floorplan
+set target_utilization 0.62
+set aspect_ratio 1.4
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# Fixed at RTL freeze; empty values derive the core from the netlist's cell area.
+if {![info exists core_width]} {
+  set core_width {}
+  set core_height {}
+}
+
+# Macro arrangement, in microns
+set macro_halo 2.0
+set bank_channel 12.0
+set ctu_channel 10.0
+set sums_channel 10.0
+set pair_gap 2.0
+set stack_gap 0.96
+set ctu_to_banks 14.04
+set east_band 70.0
+
+# Pins
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+set pin_corner_keepout 3.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Placement
+set tap_distance 25
+set place_density 0.70
+set scan_chain_count 16
+set scan_pclk_chain 15
+
+# Clock tree
+set cts_buffers {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_macro_buffer BUFx4_ASAP7_75t_SL
+set cts_max_skew 60
+set cts_max_latency 380
+set cts_arguments {-sink_clustering_size 24 -sink_clustering_max_diameter 40}
+
+# Timing repair
+set hold_margin 10
+
+# Routing
+set layer_adjustment 0.25

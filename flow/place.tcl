@@ -1,0 +1,237 @@
+# Taps, scan, placement and repair
+set stage place
+set previous_stage pdn
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir [file join $build_dir $stage]
+
+# Taps and end caps
+set tap_cell TAPCELL_ASAP7_75t_[lindex $vt_tags 0]
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+global_connect
+
+# Scan flops
+# Every flop becomes a mux-scan flop of the same drive and threshold voltage, under its own name.
+# SDFH has only QN, as DFFHQN, so the swap keeps the logic.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {^DFF.*_ASAP7} $cell] && ![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $cell -> size vt]} {
+    error "no scan twin for $cell ([$inst getName])"
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $cell -> size vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable_net
+  lappend scan_flops $scan_inst
+}
+global_connect
+puts "place: [llength $scan_flops] flops swapped for scan flops"
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Clock domain of a register: the port at the root of its clock, through gates and buffers
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$driver findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [clock_root [$input getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Driver of a net behind buffers and inverters: a port name, a register or nothing
+proc data_source {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set cell [[$driver getMaster] getName]
+      if {[string match SDFH* $cell]} {
+        return [list register $driver]
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+        return [data_source [[$driver findITerm A] getNet]]
+      }
+    }
+  }
+  return {}
+}
+
+set domain_chains [dict create clk {} pclk {}]
+set positions [dict create]
+set first_stages {}
+foreach inst $scan_flops {
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domain_chains $domain]} {
+    error "register [$inst getName] has clock root '$domain'"
+  }
+  dict lappend domain_chains $domain $inst
+  set box [$inst getBBox]
+  dict set positions $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set domain_of($inst) $domain
+}
+
+# Synchroniser first stages: fed by the other clock's registers or by an asynchronous reset port
+foreach inst $scan_flops {
+  set source [data_source [[$inst findITerm D] getNet]]
+  lassign $source kind what
+  if {$kind eq "port" && $what in {rst_n presetn}} {
+    lappend first_stages $inst
+  } elseif {$kind eq "register" && $domain_of($what) ne $domain_of($inst)} {
+    lappend first_stages $inst
+  }
+}
+puts "place: [llength $first_stages] synchroniser first stages"
+
+# Scan chains by location
+# The clk registers are cut into vertical strips from west to east, one a chain. Each chain runs north
+# along the west half of its strip and back south along the east half, so that it starts and ends near
+# its pins on the south edge.
+proc by_x {a b} {
+  global positions
+  expr {[lindex [dict get $positions $a] 0] - [lindex [dict get $positions $b] 0]}
+}
+proc by_y {a b} {
+  global positions
+  expr {[lindex [dict get $positions $a] 1] - [lindex [dict get $positions $b] 1]}
+}
+proc serpentine {registers} {
+  set registers [lsort -command by_x $registers]
+  set middle [expr {[llength $registers] / 2}]
+  set up [lsort -command by_y [lrange $registers 0 [expr {$middle - 1}]]]
+  set down [lsort -decreasing -command by_y [lrange $registers $middle end]]
+  return [concat $up $down]
+}
+
+set clk_registers [lsort -command by_x [dict get $domain_chains clk]]
+set clk_chain_count [expr {$scan_chain_count - 1}]
+set chains {}
+for {set chain 0} {$chain < $clk_chain_count} {incr chain} {
+  set from [expr {$chain * [llength $clk_registers] / $clk_chain_count}]
+  set to [expr {($chain + 1) * [llength $clk_registers] / $clk_chain_count - 1}]
+  lappend chains [serpentine [lrange $clk_registers $from $to]]
+}
+set chains [linsert $chains $scan_pclk_chain [serpentine [dict get $domain_chains pclk]]]
+
+# Stitching
+# A chain must not end on a synchroniser's first stage, so the last other register takes the end.
+set chain 0
+foreach registers $chains {
+  if {[lindex $registers end] in $first_stages} {
+    for {set index [expr {[llength $registers] - 2}]} {$index >= 0} {incr index -1} {
+      if {[lindex $registers $index] ni $first_stages} {
+        set registers [concat [lreplace $registers $index $index] [list [lindex $registers $index]]]
+        break
+      }
+    }
+  }
+  set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in_port connect $previous
+  }
+  foreach inst $registers {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The port leaves its tie cell for the last register's output
+  set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {[$scan_out_port getNet] ne "NULL"} {
+    $scan_out_port disconnect
+  }
+  $scan_out_port connect $previous
+  puts "place: chain $chain, [llength $registers] registers"
+  incr chain
+}
+
+# Ties and buffers that drive nothing after the stitching
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+
+# Port buffers and electrical repair, which also builds the scan_en tree
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Timing repair at placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $report_dir setup.rpt]
+if {[info procs stage_reports] ne ""} {
+  stage_reports
+}
+
+write_db [file join $build_dir $stage $design.odb]
+write_def [file join $build_dir $stage $design.def]
