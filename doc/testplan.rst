@@ -1,0 +1,178 @@
+Test plan
+=========
+
+The top-level testbench is ``tb/spce_tb.sv`` (module ``spce_tb``). It was written from the interface document and the
+specification, not from the RTL. It drives the four streams and the APB port of ``spce`` and compares every result with
+the reference model's, which ``model/gen_cases.py`` writes into ``tests/cases/<case>/`` (see the README there). It also
+checks the port rules of the interface document on every cycle. A run is chosen with ``+test=NAME`` and, where the run
+draws random numbers, ``+seed=N``. It runs from the repository root and ends with ``BENCH PASS``, or with ``BENCH FAIL``
+and an ``$error``. Sign-off adds ``+period_ns`` for ``clk``, and ``pclk`` always runs at 10 ns.
+
+To build and run one test by hand::
+
+    verilator --binary --timing --top-module spce_tb -Mdir build/tb/obj -o spce_tb \
+        tb/spce_tb.sv rtl/*.sv tb/models/*.v
+    build/tb/obj/spce_tb +test=stalls +seed=2 +period_ns=0.68
+
+How the bench drives the block
+------------------------------
+
+Each stream has its own driver. It offers the next beat, window or job whenever it has one. Once valid is high it holds
+it with the same data until the transfer, and before raising valid it skips the cycle with a set probability, which is
+the stall figure in the table below. ``res_ready`` is drawn anew every cycle in the same way, and a run can also hold it
+low for long stretches. The source and reference streams start right after reset. The job stream starts once the lambda
+entries of the case's jobs and the four coefficient registers are written over APB, because the lambda table is
+undefined after power-up.
+
+The APB master drives and samples 1 ns after each ``pclk`` edge. Every access has a setup cycle and waits for
+``apb_pready``. Every reg of the bench starts at a defined value, and nothing is judged before the reset has acted, so
+the bench also runs from a random start state.
+
+Resets follow the interface document, section Resets. Counting the first clock edge that sees the reset input low as
+edge 1, a domain is in reset from edge 3 until the third edge that sees the input high. The bench expects the domain's
+valid and ready outputs to be low at all of these edges, so no transfer can take place there. It ignores transfers at
+edges 1 and 2, whose data the reset throws away, and counts transfers again from the fourth edge after the input
+rises. After a core reset, every stream restarts from its first window, CTU and job, and the drivers keep offering
+them through the reset, so a transfer is offered in the first cycle after the reset ends. An APB access that must come
+in the first ``pclk`` cycle after a reset raises ``apb_psel`` right after the second edge that sees the reset input
+high, so that its setup cycle ends at the edge at which the domain leaves reset. For a core reset, that edge is on
+``pclk``, as the APB side sees ``rst_n``. Resets are always at their specified minimum lengths: 30 ns for ``rst_n`` and
+20 ns for ``presetn``. The first reset of every run starts both together at time zero.
+
+Checks
+------
+
+These checks run in every test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - interface
+     - check
+     - rule
+   * - result out
+     - Each result equals the model's for the next job in order, and there is no result beyond the last job.
+     - Results, Search
+   * - result out
+     - While ``res_valid`` is high and ``res_ready`` low, ``res_valid`` stays high and ``res_data`` keeps its value.
+     - Results, stream rule
+   * - job in
+     - ``job_ready`` is never high in two cycles in a row, and no five jobs are accepted within 128 cycles.
+     - Job acceptance
+   * - job in
+     - At no time are more than 8 jobs accepted whose results have not left.
+     - Results (8 places)
+   * - job in
+     - ``job_ready`` stays low between a completed write of 0 to ``CTRL`` and the next write of 1.
+     - Register changes and jobs
+   * - source fill
+     - ``src_ready`` is low in the cycle after each beat of the fourth row of a band of four rows.
+     - Source buffer
+   * - all streams
+     - ``job_ready``, ``ref_ready``, ``src_ready`` and ``res_valid`` are low while the core is in reset.
+     - Resets
+   * - APB
+     - ``apb_pready`` is low while the APB side is in reset and in the first access cycle, and rises within 40 cycles.
+     - APB transfers, Resets
+   * - APB
+     - An access whose setup and first access cycle the APB side sees with the core in reset completes in its second
+       access cycle with ``apb_pslverr``. A read with ``apb_pslverr`` returns zero.
+     - APB transfers, Registers
+   * - end of run
+     - Every beat, window and job was taken. After 300 idle cycles there is no further result, ``STATUS`` reads idle
+       with no result waiting and ``RESULTS`` equals the results seen since the last core reset.
+     - Registers
+   * - every run
+     - A watchdog ends a run that goes past its time limit, and the run fails.
+     -
+
+The selector holds an assertion that every pass-1 winner is registered within 64 cycles of the job's acceptance (design
+review, R6). The simulator checks it in every run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 44 35
+
+   * - run
+     - case
+     - stimulus
+     - covers
+   * - ``workload``
+     - workload
+     - 512 jobs with no stalls. Fills never starve and ``res_ready`` stays high. Prints ``FIGURE cycles_per_job``, the
+       cycles from the first job's handshake to the last result's, divided by the jobs, and fails above 34. Also prints
+       ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, the same two handshakes in ns, which bound the
+       activity window for power.
+     - requirements, Throughput and size (8K60 needs 47.3 cycles a job); R1; the activity for power
+   * - ``stalls``
+     - stalls
+     - Random stalls of 20% to 70% on every stream, drawn from the seed, and three stretches of 200 to 700 cycles with
+       ``res_ready`` low, which fill the result queue. Run with seeds 1 and 2.
+     - R1 (no result lost, duplicated or changed, the queue holds while ``res_ready`` is low); stream rules
+   * - ``single``
+     - single
+     - The upstream sends one window, then its job, and waits for the result before it sends the next window.
+     - R2 (early closing of a window half)
+   * - ``integer``
+     - integer
+     - Light stalls. The integer position wins, ties with a quarter-pel neighbour, or loses by a cost of 1.
+     - R7 (the integer lane); the tie rule
+   * - ``edges``
+     - edges
+     - Light stalls. Extreme samples, the largest vector differences, lambda 0 and 2^21 − 1, ``C1`` and ``C2`` at 0.
+     - zero denominators, the 16384 clamp, saturation of distortion, rate and cost
+   * - ``apb``
+     - regs
+     - Reset values; field widths and ignored address bits 1:0; writes to ``ID``, ``STATUS`` and ``RESULTS`` and
+       accesses to unmapped addresses, with ``apb_pslverr``. While jobs run: writes and reads of lambda entries that no
+       job uses, reads of those that jobs use and of the registers. The four coefficient registers are then changed.
+       The last job under the first setting is held back until the block is idle and released as soon as the first
+       write starts, so that it starts a group of its own just before the write is performed, and the run fails if it
+       is not accepted within 20 cycles. That job and every earlier one must give ``res.hex`` and every later one
+       ``res_alt.hex``. Later, ``CTRL.job_enable`` is cleared with ``res_ready`` held low, ``STATUS`` must count the
+       waiting results, and after the queue drains ``STATUS`` reads idle and ``RESULTS`` the results seen.
+     - Registers; Register changes and jobs; design review S4
+   * - ``reset_core``
+     - reset
+     - ``rst_n`` alone, four times: in the source fill after a write of ``K_SSE``, with the first jobs in the pipeline,
+       with results held in the queue, and at a random point of the stream. Each time, the streams restart, and
+       ``K_SSE``, ``RESULTS`` and ``CTRL`` are read, the first in the first ``pclk`` cycle after the reset, and must
+       show their reset values. The last pass runs the whole case. Run with seeds 1 and 2, which place the resets
+       differently.
+     - Resets (``rst_n`` alone, in mid-traffic, transfers in the first cycle after it, what it clears)
+   * - ``reset_apb``
+     - reset
+     - ``presetn`` alone while jobs run, falling inside APB writes of a lambda entry and reads of ``K_SSE`` at random
+       points, and also between accesses. Each time, an access in the first ``pclk`` cycle after the reset reads back
+       the entry, which must hold the old or the new value, and the new one if the write completed. The run fails if
+       no reset fell inside an access. Every result must still be right and the registers unchanged.
+     - Resets (``presetn`` alone, keeps everything in the core); Transfers between the clocks (APB reset during an
+       access)
+   * - ``reset_xfer``
+     - single
+     - A ``rst_n`` pulse starts in each ``clk`` cycle from 16 cycles before an APB write of a lambda entry to 2 cycles
+       after its end, and every 8 cycles from 48 to 16 cycles before it, and again for a read. Both resets together
+       start every 7 cycles from 48 cycles before the access to its end. After each, the entry is read in the first
+       ``pclk`` cycle after the resets. A write that completed without ``apb_pslverr`` must be performed, any other
+       write may or may not be, and a read must return the entry or, with ``apb_pslverr``, zero. The run fails unless
+       it sees writes performed without error, performed with an error, not performed, and dropped by ``presetn``, and
+       reads with and without an error and dropped. Finally both resets together in mid-traffic, and the whole case.
+     - R8; Transfers between the clocks (every row of the table); resets together
+   * - ``ctu_small``
+     - stalls
+     - No stalls, so the jobs of the next CTU are offered while the last job of the previous CTU is still in pass 2. The
+       middle CTU has a single job.
+     - Source buffer (release by the last-job flag); design review S1
+
+Not covered
+-----------
+
+The bench runs at the planned ``LANES = 8`` only, because sign-off runs it without parameter overrides. The other
+lane counts are only elaborated. A job accepted in the same cycle as an APB write to its own lambda entry is never set
+up on purpose, since the bench writes only entries that no running job uses. A lambda access meeting a job's lambda read
+in the same cycle happens by chance and is not forced. The scan ports stay low, and scan shift is simulated separately.
+The row-clamping revision has no run yet.
