@@ -116,3 +116,49 @@ Second review
      - Coefficient and SSIM constant writes take effect at the cost unit only between groups. The job's lambda read has
        priority and the APB access is performed in the next cycle.
      - ``apb`` (every result equals the old or the new setting's, switching once)
+
+Lane array change
+-----------------
+
+The first synthesis found a lane four times the planned size, because each lane had its own eight horizontal and eight
+vertical filters. The lane array was changed to three shared H banks and four vertical filters a lane (specification,
+section Lanes), and the change was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - With ``LANES`` from 4 to 7 a pass takes two rounds, so pass 1 of a job resolves 77 cycles after acceptance, past the
+       64 that the requirements fix. No pipeline change can bring it under 64.
+     - None in the design. Only 8 and 9 lanes meet the bound; 4 to 7 lanes are built for the size estimate only, and
+       the specification says so.
+     - the R6 assertion, which holds for 8 lanes; 4 lanes elaborated and synthesized
+   * - L2
+     - medium
+     - The job sums and weights of a round are replaced at T+28 by the next round's, while the right half of the
+       round is still being accumulated and ``sum_ps`` is formed at its end.
+     - Each accumulator takes its weights and sums at its first output cycle and holds them for the round.
+     - ``stalls`` and ``workload``, in which every round of a group has other sums
+   * - L3
+     - medium
+     - A lane's output and accumulation run into the next round, so a clock gate that follows only the current round's
+       lane enable stops a candidate half way.
+     - The gate enable of a lane covers every round in flight in which it scores.
+     - 4-lane unit runs with empty slots after full ones
+   * - L4
+     - medium
+     - The bank text gave only the phase, so candidates (−2, 0) and (2, 0) would get the same horizontal samples.
+     - A horizontal filter has nine column slots, and ``nx`` chooses which eight carry taps, as ``ny`` does vertically.
+     - ``workload``, in which both win
+   * - L5
+     - low
+     - With ``LANES = 9`` the ninth lane idles in every round.
+     - None. The range 4 to 9 is the requirements', and 8 lanes are planned.
+     - 9 lanes elaborated

@@ -79,7 +79,7 @@ Ports
 The four streams use the usual valid/ready rule. A transfer takes place on a rising ``clk`` edge at which valid and ready
 are both high. Once valid is high it must stay high, with its data unchanged, until that transfer. Ready may rise and fall
 at any time, and the block's ready outputs never depend on its valid inputs in the same cycle. Every output is driven from
-a register.
+a register (see Resets for the one gate on the valid and ready outputs).
 
 Jobs and windows
 ----------------
@@ -502,7 +502,8 @@ Resets
 Both resets are asynchronous inputs. Each passes through a two-flop synchronizer in its own clock domain, and the domain is
 in reset from the second rising edge of its clock after the reset input is sampled low until the second rising edge after
 it is sampled high. No port of a domain accepts a transfer while that domain is in reset, and every valid and ready output
-of the domain is low then.
+of the domain is low then. Those outputs are the only ones that pass a gate after their register, an AND with the
+synchronized reset, so that they fall at the edge at which the reset takes effect.
 
 .. list-table::
    :header-rows: 1

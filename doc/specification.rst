@@ -50,8 +50,11 @@ Rounds are issued in groups of four job slots, A to D. With ``ROUNDS = 1`` the g
 
 In general slot ``k`` takes pass-1 rounds ``k·ROUNDS`` to ``k·ROUNDS + ROUNDS − 1`` and pass-2 rounds
 ``(k + 4)·ROUNDS`` onwards, so pass 2 starts ``64·ROUNDS`` cycles after the job was accepted. Within a pass, round ``u``
-gives lane ``l`` the candidate ``u·LANES + l`` of that pass, when it exists. The pass-1 winner is needed at the start of
+gives lane ``l`` the lane candidate ``u·LANES + l`` of that pass, when it exists. Lane candidates are numbered 0 to 7 within a pass
+(candidate numbers 1 to 8 in pass 1 and 9 to 16 in pass 2), since the integer position has its own lane. The pass-1 winner is needed at the start of
 pass 2 and is known 61 cycles after the last pass-1 round starts, which is in time for every ``LANES`` from 4 to 9.
+The requirements also fix pass 1 to resolve within 64 cycles of acceptance, and only 8 and 9 lanes, with one round a
+pass, meet that. With 4 to 7 lanes pass 1 resolves at cycle 77, so those counts serve only to estimate size.
 
 A job is accepted in the first cycle of its first pass-1 round, and that cycle is the job's acceptance. A group starts when
 a job can be accepted and four places of the result queue are free. The group reserves those four places, and each is
@@ -84,7 +87,7 @@ register that is valid during cycle ``T + n``.
      - source rows 0 to 7 of the block read, one a cycle
      - source buffer
    * - T to T+3
-     - the four 4x4 sums words of the block read (pass 1 only), and the lambda entry
+     - the four 4x4 sums words of the block read, and in pass 1 the lambda entry
      - source buffer, register file
    * - T+3 to T+18
      - window row ``t`` on the row broadcast at ``T + 3 + t``
@@ -130,8 +133,8 @@ Units
      - reference fill into the 16 window macros, window line reads and row broadcast, source fill with the 4x4 sums and
        weights, source rows and sums for each round
    * - lanes
-     - ``spce_lanes``, ``spce_lane``, ``spce_interp``, ``spce_int_lane``, ``spce_accum``
-     - interpolation and the five accumulators of every candidate, the integer lane and the hand-off chain
+     - ``spce_lanes``, ``spce_hbank``, ``spce_lane``, ``spce_interp``, ``spce_int_lane``, ``spce_accum``
+     - the shared horizontal stage, each lane's vertical stage and accumulators, the integer lane and the hand-off chain
    * - cost unit
      - ``spce_cost``, ``spce_recip``
      - SSIM through the pipelined reciprocal, the weighted SSE, the distortion
@@ -148,31 +151,46 @@ Wrappers keep the kit's cells out of the units: ``spce_sram_128x64``, ``spce_sra
 Lanes
 ~~~~~
 
-A lane takes one window row a cycle from the row broadcast. Its horizontal stage has eight 8-tap filters, one for each
-block column, and forms the row's eight ``H`` values in each cycle of rows 0 to 15. A nine-row shift register of ``H``
-rows feeds eight vertical filters, which form prediction row ``j`` once ``H`` row ``j + 8`` is in. A candidate with
-``ny = −1`` takes its taps one row earlier in the register, and one with ``py = 0`` takes row ``j + 4`` unfiltered, so
-every candidate's prediction rows come out in the same eight cycles. A four-row output buffer turns the eight samples a
-cycle into four a cycle, and the accumulators then take 16 cycles, the left half of each row before the right half.
+The eight candidates of a round use only three horizontal offsets, and the candidate order fixes which lanes share one.
+With 8 lanes, column group "minus" is lanes 0, 3 and 5, group "zero" is lanes 1 and 6, and group "plus" is lanes 2, 4 and
+7 (pass 1: ``fx`` = −2, 0 and 2, pass 2: ``wx − 1``, ``wx`` and ``wx + 1``). The horizontal stage is therefore built once for
+each group, as three H banks, rather than once in every lane. Each bank has eight horizontal filters, one for each block
+column, which take one window row a cycle from the row broadcast and use the group's phase for the round.
 
-The integer lane selects columns 4 to 11 of each row and delays them to match the lanes, so it needs no filters. It feeds
-the same output buffer and accumulator and scores only in the first round of pass 1.
+A bank keeps the last nine rows of ``H`` for columns 0 to 3, and, through an eight-cycle delay, the same nine rows for
+columns 4 to 7. Its active window is the left one during the first eight output cycles of a round and the right one
+during the next eight. Each lane has four vertical filters with nine tap slots, fed from its group's active window. The
+integer part ``ny`` only decides which eight slots carry the taps, and phase 0 puts a single tap of 64 on row ``j + 4``, so
+every candidate uses the same data path and differs only in its coefficients. A lane forms four predictions a cycle, the
+left half of rows 0 to 7 and then the right half, and these go straight to its accumulator.
+
+With fewer than 8 lanes a lane's column group changes from round to round, so those lanes get a three-way bank select.
+A ninth lane idles.
+
+The integer lane takes row ``j + 4`` of the "zero" bank's active window, which holds ``16·W`` in pass 1, and forms
+``(H + 8) >> 4``. It has no filters and feeds an accumulator like the lanes'. It scores only in the first round of
+pass 1.
 
 The source rows pass through a shared delay buffer in the lane array and are broadcast to every accumulator four samples a
-cycle, in step with the predictions. The accumulators form ``sum_p``, ``sum_pp``, ``sum_ps``, ``sse`` and ``wsse``. The
-quadrant weights reach the lanes with the job's sums. At the end of the round each lane loads its five sums into its stage
-of the hand-off chain, which shifts towards the cost unit one stage a cycle, so the cost unit receives one candidate a
-cycle without a nine-way mux.
+cycle, in the same order as the predictions. Left rows 0 to 3 are quadrant 0, left rows 4 to 7 quadrant 2, right rows
+0 to 3 quadrant 1 and right rows 4 to 7 quadrant 3. The accumulators form ``sum_p``, ``sum_pp``, ``sse`` and ``wsse``,
+and ``sum_ps`` is formed at the end of the round as ``(sum_pp + sum_ss − sse) / 2``, which is exact, so the lanes need
+squarers only. At the end of the round each lane loads its sums into its stage of the hand-off chain, which shifts
+towards the cost unit one stage a cycle, so the cost unit receives one candidate a cycle without a nine-way mux.
 
 Cost unit
 ~~~~~~~~~
 
-The cost unit accepts one candidate a cycle and has a fixed latency of at most 16 cycles. Its stages are the two
-multiplies ``A·B`` and ``A²``, the SSIM terms, normalisation of the denominators, the table lookup and Newton-Raphson step
-of the reciprocal, the two ratio products, the SSIM product and the distortion. The job's ``B`` terms come with the sums.
-The constants ``c1``, ``c2``, ``k_sse`` and ``k_ssim`` are taken from the register file when the first round of a group
-enters the cost unit, and each pipeline stage switches to the new values as that round reaches it, so a group is scored
-under one setting even while the previous group drains.
+The cost unit accepts one candidate a cycle and has a fixed latency of 10 cycles. It needs two squares a candidate,
+``A²`` and ``(A − B)²``, since ``2·A·B = A² + B² − (A − B)²``, and it forms the job's ``B²`` with the same squarer in
+an idle hand-off cycle before the round's first candidate. It takes ``sum_ps`` as ``(sum_pp + sum_ss − sse) / 2``, so the
+lanes need not hand it over. Then come the SSIM terms, normalisation of the denominators, the reciprocal (a table and one
+18x9 product for each ratio), the two ratio products, the SSIM product and the distortion. The weighted SSE term runs
+beside the SSIM path and joins it at the end.
+
+The constants ``c1``, ``c2``, ``k_sse`` and ``k_ssim`` are copied in the register file when a group starts, and each
+stage of the cost unit takes the copy as the group's first round reaches it, so a group is scored under one setting
+even while the previous group drains.
 
 Selector
 ~~~~~~~~
