@@ -28,10 +28,15 @@ endef
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
 
 # Layout
-# Each stage script of flow/ runs in a session of its own and reads the stage before it.
+# Each stage script of flow/ runs in a session of its own and reads the stage before it. The settings and reports
+# that only laypnr has come from layout_hooks.tcl, which flow/setup.tcl sources at the end.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_TOOL_FILES := $(LAYOUT_HOOKS)
+
 define run_layout
 	@echo "layout: $1, log in $(BUILD)/$1/$1.log"
-	@SPCE_BUILD_DIR=$(BUILD) SPCE_NETLIST=$(SYNTH_NETLIST) SPCE_FLOW_SDC=$(FLOW_SDC) \
+	@SPCE_BUILD_DIR=$(BUILD) SPCE_NETLIST=$(SYNTH_NETLIST) SPCE_FLOW_SDC=$(FLOW_SDC) SPCE_LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	$(if $(ECO_EDIT),SPCE_ECO_EDIT=$(ECO_EDIT)) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$1/$1.log flow/$1.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/$1/$1.log; exit 1; }
 endef
@@ -113,7 +118,12 @@ define run_signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $1
 endef
 
-# Layout checks, on a stage's database
+# Layout checks
+# $(call run_layout_check,SCRIPT,DATABASE,EDIT,LOG,SETTINGS) runs a check script on a stage's database, with an edit
+# script applied first if one is given, and prints the items that failed or are open. The exit code is the script's.
 define run_layout_check
-	CHECK_DB=$1 $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(LAYOUT_CHECK)
+( echo "$(notdir $1): $2$(if $3, with $3), log in $4"; \
+  $5 $(if $3,CHECK_EDIT=$3) CHECK_DB=$2 CHECK_OUT=$(basename $4) SPCE_BUILD_DIR=$(BUILD) SPCE_FLOW_SDC=$(FLOW_SDC) \
+  SPCE_LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $1 > $4 2>&1; \
+  status=$$?; grep -E '^(open|FAIL) ' $4; grep -E '^check_' $4 || tail -5 $4; exit $$status )
 endef
