@@ -11,8 +11,12 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint eqcheck layout check-layout signoff-design signoff-early signoff ci clean FORCE
+.PHONY: all synth lint eqcheck layout check-floorplan check-layout signoff-design signoff-early signoff ci clean FORCE
 all: synth
+
+# A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
+# already written its database.
+.DELETE_ON_ERROR:
 
 # Content stamps
 # $(call stamp,STAMP,FILES,WORDS) rewrites STAMP only when the files' content or the words change, so a stage that
@@ -46,20 +50,22 @@ lint:
 # Layout
 # Each stage of flow/ reads the database of the stage before it (the floorplan reads the netlist) and writes
 # $(BUILD)/STAGE/$(DESIGN).odb and .def. A stage is redone when its script, the flow's shared settings, the
-# constraints or the database before it change in content.
+# layout tool's hooks, the constraints, its own inputs or the database before it change in content.
 STAGES := floorplan pdn place cts route final
 previous_pdn := floorplan
 previous_place := pdn
 previous_cts := place
 previous_route := cts
 previous_final := route
-FLOW_SHARED := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+previous_eco := route
+inputs_final := flow/merge_gds.py
+FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES) eco),$(wildcard flow/*.tcl))
 stage_db = $(BUILD)/$1/$(DESIGN).odb
 stage_input = $(if $(previous_$1),$(call stage_db,$(previous_$1)),$(SYNTH_NETLIST))
 
 define layout_stage
 $(BUILD)/$1/inputs.sha256: $(call stage_input,$1) FORCE
-	$$(call stamp,$$@,$(call stage_input,$1) flow/$1.tcl $(FLOW_SHARED) $(FLOW_SDC),$1)
+	$$(call stamp,$$@,$(call stage_input,$1) flow/$1.tcl $(FLOW_SHARED) $(FLOW_SDC) $(LAYOUT_TOOL_FILES) $(inputs_$1),$1)
 
 $(call stage_db,$1): $(BUILD)/$1/inputs.sha256
 	$$(call run_layout,$1)
@@ -75,11 +81,48 @@ LAST_STAGE := $(lastword $(FLOW_STAGES))
 layout: $(if $(LAST_STAGE),$(call stage_db,$(LAST_STAGE)))
 	@echo "layout stages: $(or $(FLOW_STAGES),none yet)"
 
-# Floorplan and scan checks of the placed layout
-LAYOUT_CHECK := scripts/check_floorplan.tcl
-check-layout: $(if $(filter place,$(FLOW_STAGES)),$(call stage_db,place))
-	@if [ -z "$(filter place,$(FLOW_STAGES))" ]; then echo "check-layout: the flow does not place yet"; \
-	else $(call run_layout_check,$(call stage_db,place)); fi
+# ECO
+# The eco stage runs the edit script that ECO_EDIT names on the routed database (make eco ECO_EDIT=FILE), and
+# writes $(BUILD)/eco. It is not one of the flow's stages.
+ECO_EDIT ?=
+inputs_eco := $(ECO_EDIT)
+ifneq ($(filter eco $(call stage_db,eco),$(MAKECMDGOALS)),)
+ifeq ($(ECO_EDIT),)
+$(error eco: ECO_EDIT must name the edit script)
+endif
+endif
+$(eval $(call layout_stage,eco))
+
+# Layout checks
+# check-floorplan holds the placed database to the floorplan and scan targets, and must fail on the faults of its
+# bad case too. check-layout judges the last routed database and the router's report against signoff/pending, and
+# must fail on its own bad case. Each run leaves its log in $(CHECK_DIR).
+CHECK_DIR := $(BUILD)/checks
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+FLOORPLAN_FAULTS := tests/cases/floorplan_bad.tcl
+LAYOUT_CHECK := scripts/check_layout.tcl
+LAYOUT_FAULTS := tests/cases/layout_bad.tcl
+LAYOUT_CHECK_STAGE ?= $(LAST_STAGE)
+LAYOUT_CHECK_DB := $(if $(LAYOUT_CHECK_STAGE),$(call stage_db,$(LAYOUT_CHECK_STAGE)))
+LAYOUT_CHECK_SETTINGS := CHECK_DRC=$(BUILD)/$(if $(filter eco,$(LAYOUT_CHECK_STAGE)),eco,route)/drc.rpt
+
+# $(call expect_failure,NAME,LOG): the check of LOG must have ended with exit 1 and its own count of failures.
+define expect_failure
+test $$status -eq 1 && grep -q '^$1: [0-9]* failed' $2 || { echo "$1: the bad case did not fail as it must (exit $$status)"; exit 1; }
+endef
+
+check-floorplan: $(call stage_db,place)
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_layout_check,$(FLOORPLAN_CHECK),$<,,$(CHECK_DIR)/floorplan.log)
+	@status=0; $(call run_layout_check,$(FLOORPLAN_CHECK),$<,$(FLOORPLAN_FAULTS),$(CHECK_DIR)/floorplan_bad.log) \
+	  || status=$$?; $(call expect_failure,check_floorplan,$(CHECK_DIR)/floorplan_bad.log)
+
+check-layout: $(LAYOUT_CHECK_DB)
+	@test -n "$(filter route final eco,$(LAYOUT_CHECK_STAGE))" || { echo "check-layout: the flow does not route yet"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_layout_check,$(LAYOUT_CHECK),$<,,$(CHECK_DIR)/layout.log,$(LAYOUT_CHECK_SETTINGS))
+	@status=0; $(call run_layout_check,$(LAYOUT_CHECK),$<,$(LAYOUT_FAULTS),$(CHECK_DIR)/layout_bad.log,$(LAYOUT_CHECK_SETTINGS)) \
+	  || status=$$?; $(call expect_failure,check_layout,$(CHECK_DIR)/layout_bad.log)
 
 # Equivalence
 # The flow's last netlist (the synthesized one until a layout stage exists) against the RTL.
@@ -106,8 +149,10 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 EARLY_STAGE := $(if $(filter place,$(FLOW_STAGES)),place)
 EARLY_INPUT := $(if $(EARLY_STAGE),$(BUILD)/place/$(DESIGN).def,$(SYNTH_NETLIST))
 
+# The checks of CI's own sign-off step. Mutants join them from the first landing whose testbench passes.
+DESIGN_CHECKS := lock,design,bench
 signoff-design:
-	$(call run_signoff,--only lock$(comma)design$(comma)bench --out build/signoff/$(DESIGN).design)
+	$(call run_signoff,--only $(DESIGN_CHECKS) --out build/signoff/$(DESIGN).design)
 
 signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 	$(call run_signoff,--early $(EARLY_INPUT))
@@ -118,14 +163,16 @@ signoff: layout
 
 # Continuous integration
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
-# so a missing one fails the run rather than skipping its step.
-CI_STEPS := signoff-design synth layout check-layout signoff-early eqcheck
+# so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout.
+CI_STEPS := signoff-design synth layout check-floorplan check-layout signoff-early eqcheck
 ci:
-	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+	@for tool in $(TOOL_COMMANDS) klayout; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -58,10 +58,16 @@ set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr
 
 # Scan (south), chains 0 to 14 on clk and chain 15 on pclk
 # scan_en is left free, so that placement, the clock tree and repair see the functional and the shift paths
-# together, hold on chain hops between gated and ungated leaves included. Its paths into pclk registers take the
-# clk to pclk bound below.
+# together, hold on chain hops between gated and ungated leaves included.
 set_input_delay {*}$core -max 272 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# scan_en only changes between shift and capture, under the 5 ns shift clock with the tester's 2 ns budget, so its
+# paths to the scan flops' SE pins and the clock gates' test enables are bounded to the 3 ns left of the shift period
+# instead of being timed as a 680 ps input. The bound counts the port's 272 ps delay too. It names the port, so it
+# wins over the clk to pclk bound below on the APB registers' SE pins. Hold stays timed into the clk registers.
+set_max_delay 3000 -from [get_ports scan_en]
+
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -91,6 +97,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core acknowledge to APB
 # The acknowledge enters pclk through spce_sync and read data and error are held while it is high, so every clk to
-# pclk path gets the same bound.
+# pclk path gets the same bound. Both crossings name clocks, not registers, because placement replaces every register
+# with a scan flop after these lines are read, and an exception does not follow an instance that is replaced.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

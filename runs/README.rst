@@ -16,3 +16,71 @@ unchecked. The table lists the records in the order in which they were made.
      - synthesis
      - cell count and slack at 8 and 4 lanes, first full RTL
      - 188,516 and 115,772 cells against the planned 82,000 and 54,000; the layout estimate misses 680 ps by 105 ps
+   * - ``cts_macro_clock.rst``
+     - clock tree
+     - how the 23 SRAM clock pins join the register tree
+     - a buffer at each macro clock pin before the tree puts the macros inside the registers' spread (333.6 to 390.3 ps
+       against 334.6 to 365.2 ps with SLVT buffers)
+   * - ``place_full_size.rst``
+     - placement
+     - netlists A and B at full size on the designed floorplan
+     - WNS -44.4 ps (A) and -85.0 ps (B) against the target of -34 ps, every failing path bound by its logic
+   * - ``floorplan_check.rst``
+     - floorplan check
+     - the floorplan and scan check on a good and a bad placement
+     - netlist B passes, and the bad case fails on the turned bank, the moved pin and the cut chain
+   * - ``route_full_size.rst``
+     - routing
+     - bring-up on the structural netlist, then netlist B through every stage
+     - no router violation and no open, WNS -88.9 ps and hold 2.94 ps after extraction, 22.6 minutes for all stages
+   * - ``layout_check.rst``
+     - layout check
+     - the check of the routed database that CI runs, on a good and a bad database
+     - netlist B passes with the setup slack open, and the bad case's five faults fail six items
+   * - ``constraints_scan_enable.rst``
+     - constraints
+     - ``scan_en`` bounded by the shift period in the flow's constraints
+     - 3,749 of the 5,944 failing ends after the clock tree came from ``scan_en`` and none do now; the routed WNS
+       stays at -88.9 ps
+
+Flow runs
+---------
+
+The layout runs at full size whose figures were recorded, each with the last stage it reached. Setup slack is at SS
+and hold at the worse corner, on estimated wires at placement and on extracted wires after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - worst hold (ps)
+     - overflow
+     - router violations
+     - cell area (um2)
+   * - netlist A, normal repair effort
+     - place
+     - -67.3
+     - -25.9
+     - not judged
+     - density 0.099
+     -
+     - not recorded
+   * - netlist A, high effort
+     - place
+     - -44.4
+     - -4.6
+     - not judged
+     - density 0.099
+     -
+     - not recorded
+   * - netlist B, high effort, run twice with the same figures
+     - final
+     - -88.9
+     - -86.1
+     - 2.94
+     - 125 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 44,673

@@ -1,0 +1,44 @@
+# Faults for the layout check, on a routed database: each must fail its own item of scripts/check_layout.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+
+# Lambda macro pushed 5 um past the core's east edge
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_lambda* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 5 * $dbu}] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# A filler moved half a site off the row's grid, onto its neighbour
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 27 * $dbu / 1000}] $y
+    break
+  }
+}
+
+# A NAND gate whose VDD pin is taken off the supply
+foreach inst [$block getInsts] {
+  if {[string match NAND2* [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
+
+# A signal net stripped of its wire
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getTermCount] >= 2 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    break
+  }
+}
+
+# A VDD shape on M3 in the die's margin, joined to nothing
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $swire [$tech findLayer M3] [expr {$dbu / 2}] [expr {$dbu / 2}] [expr {$dbu / 2 + 72 * $dbu / 1000}] \
+  [expr {$dbu * 3 / 2}] STRIPE
