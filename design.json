@@ -12,7 +12,7 @@
     "rtl/spce_window_addr.sv",
     "rtl/spce_ref_buffer.sv",
     "rtl/spce_src_buffer.sv",
-    "rtl/spce_row_buffer.sv",
+    "rtl/spce_hbank.sv",
     "rtl/spce_interp.sv",
     "rtl/spce_accum.sv",
     "rtl/spce_lane.sv",
@@ -57,10 +57,24 @@
       "tb/spce_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=single",
+      "+test=integer",
+      "+test=edges",
+      "+test=apb",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_apb",
+      "+test=reset_xfer",
+      "+test=ctu_small"
     ]
   },
   "spec": "doc/specification.rst",

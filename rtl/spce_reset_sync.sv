@@ -1,0 +1,18 @@
+// Two-flop reset synchronizer, active-low input, active-high synchronous output
+module spce_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  output logic reset
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= reset_n;
+    stage2 <= stage1;
+  end
+
+  assign reset = ~stage2;
+
+endmodule
