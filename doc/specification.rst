@@ -101,8 +101,8 @@ register that is valid during cycle ``T + n``.
    * - T+35 to T+43
      - candidates leave the lanes through the hand-off chain, one a cycle, integer lane first
      - lanes
-   * - by T+59
-     - the last candidate's distortion, SSIM and SSE leave the cost unit
+   * - T+45 to T+53
+     - the candidates' distortion, SSIM and SSE leave the cost unit, one a cycle (the budget is T+59)
      - cost unit
    * - by T+61
      - the running best after the round's last candidate is registered
@@ -272,8 +272,8 @@ through a two-flop ``spce_reset_sync`` in its own domain. Datapath registers hav
 register has one. The APB side also takes ``rst_n`` through a ``spce_reset_sync`` on ``pclk``, so that it sees the core
 reset, which is why ``rst_n`` is specified at three ``pclk`` periods at least.
 
-Clock gates are ASAP7 ICG cells behind ``spce_clock_gate``: one for each lane, one for the integer lane, one for the cost
-unit and one for each group of fill and read registers. Their test enable is ``scan_en``. Full scan has 16 chains stitched
+Clock gates are ASAP7 ICG cells behind ``spce_clock_gate``: one for each lane, the integer lane, each horizontal bank
+and the source stream, one for the cost unit and one for each group of fill and read registers. Their test enable is ``scan_en``. Full scan has 16 chains stitched
 by placement, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, and no chain ends on a synchronizer's first stage. The
 flow's own constraints leave ``scan_en`` free, so that functional and shift paths are both timed and repaired, including
 hold on chain hops between gated and ungated leaves. The sign-off constraints of ``func`` and ``shift`` set it by case
