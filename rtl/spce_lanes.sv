@@ -60,9 +60,15 @@ module spce_lanes #(
   // Cycles of a round, counted from its start. Row t is on the broadcast at 3 + t and in the banks' H registers at
   // 6 + t. Output row j is read early at 13 + j and late at 14 + j for the left half, eight cycles later for the right
   // half, and its samples enter the accumulators at 15 + j and 23 + j.
+  // Each round sets the bank windows and the source stream back to the left half itself, at 11 to 13, the cycles in
+  // which the round before would do it at 27 to 29. A core reset can stop the gated clocks after a round's switch to
+  // the right half, and the first round after the reset must not inherit that switch.
   localparam int SELECT_CONFIG = 2;
   localparam int FILTER_CONFIG = 3;
+  localparam int EARLY_TO_LEFT = 11;
   localparam int EARLY_CONFIG = 12;
+  localparam int LATE_TO_LEFT = 12;
+  localparam int SOURCE_TO_LEFT = 13;
   localparam int LATE_CONFIG = 13;
   localparam int CONSTANT_CONFIG = 14;
   localparam int WEIGHT_HOLD = 14;
@@ -73,10 +79,7 @@ module spce_lanes #(
   localparam int LATE_TO_RIGHT = 20;
   localparam int SOURCE_TO_RIGHT = 21;
   localparam int INT_TO_RIGHT = 22;
-  localparam int EARLY_TO_LEFT = 27;
   localparam int HAND_SUMS = 28;
-  localparam int LATE_TO_LEFT = 28;
-  localparam int SOURCE_TO_LEFT = 29;
   localparam int INT_TO_LEFT = 30;
   localparam int RECORD_LATE = 31;
   localparam int LOAD_NEXT = 32;
