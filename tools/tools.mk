@@ -110,7 +110,7 @@ define run_lint
 	@printf '`verilator_config\nlint_off -file "$(PLATFORM_DIR)/*"\n' > $(LINT_DIR)/kit.vlt
 	@echo "lint: $(words $(RTL_FILES)) files of rtl/"
 	@$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(DESIGN) -GLANES=$(LANES) \
-	  $(LINT_DIR)/kit.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES)
+	  $(LINT_DIR)/kit.vlt tools/lint_waivers.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES)
 endef
 
 # Sign-off
