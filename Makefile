@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint eqcheck layout check-floorplan check-layout signoff-design signoff-early signoff ci clean FORCE
+.PHONY: all synth lint eqcheck layout check-floorplan check-layout signoff-design signoff-early signoff image ci clean FORCE
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -160,6 +160,12 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 signoff: layout
 	@test "$(LAST_STAGE)" = final || { echo "signoff: the flow has no final stage yet"; exit 1; }
 	$(call run_signoff)
+
+# Layout picture for the README, reduced to 64 colours
+image: $(call stage_db,final)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PNG=$(BUILD)/final/layout.png \
+	  openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(BUILD)/final/image.log 2>&1
+	convert $(BUILD)/final/layout.png -colors 64 doc/images/layout.png
 
 # Continuous integration
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
