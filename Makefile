@@ -150,7 +150,7 @@ EARLY_STAGE := $(if $(filter place,$(FLOW_STAGES)),place)
 EARLY_INPUT := $(if $(EARLY_STAGE),$(BUILD)/place/$(DESIGN).def,$(SYNTH_NETLIST))
 
 # The checks of CI's own sign-off step. Mutants join them from the first landing whose testbench passes.
-DESIGN_CHECKS := lock,design,bench
+DESIGN_CHECKS := lock,design,bench,mutants
 signoff-design:
 	$(call run_signoff,--only $(DESIGN_CHECKS) --out build/signoff/$(DESIGN).design)
 

@@ -25,19 +25,19 @@ margin of 2.16 um on each side for the pins.
      - current netlist
    * - cells
      - 82,000, about 12,300 um2
-     - 187,021, 27,383 um2
+     - 116,786, 17,589 um2
    * - macros
      - 12,863 um2
      - 12,863 um2
    * - core at 62%
      - about 238 x 170 um
-     - 302.94 x 216.00 um
+     - 263.52 x 187.92 um
    * - die
      - about 242 x 175 um
-     - 307.26 x 220.32 um
+     - 267.84 x 192.24 um
 
-The current netlist has more than twice the cells of the plan's estimate, mainly in the interpolators, so its outline is
-larger than planned. The arrangement below does not depend on the size, and the widths it needs were checked at the smaller outline.
+The current netlist has 42% more cells than the plan's estimate, mainly in the lanes' vertical filters and
+accumulators, so its outline is larger than planned. The arrangement below does not depend on the size, and the widths it needs were checked at the smaller outline.
 Once the RTL is frozen, ``core_width`` and ``core_height`` in ``flow/config.tcl`` fix the outline, and the netlist no
 longer sets it.
 

@@ -176,3 +176,27 @@ lane counts are only elaborated. A job accepted in the same cycle as an APB writ
 up on purpose, since the bench writes only entries that no running job uses. A lambda access meeting a job's lambda read
 in the same cycle happens by chance and is not forced. The scan ports stay low, and scan shift is simulated separately.
 The row-clamping revision has no run yet.
+
+Mutants
+-------
+
+The sign-off command's mutant check runs in CI. On commit ``0452470`` it caught 29 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic, against bars of 26 and 14, in 15.5 minutes. Three mutants survive and
+have no better test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run catches it
+   * - 10
+     - ``u_cost.weighted_4[28]`` stuck at 0 in the saturation test of the weighted SSE term
+     - No case drives the weighted SSE term past bit 27 of that product without also setting a lower bit of the test.
+       A case with ``K_SSE`` at 255 and a busier block would reach it.
+   * - 110
+     - ``u_lanes.g_lane[6].busy[0]`` stuck at 1
+     - It only keeps lane 6's clock gate open longer, which changes power and no output.
+   * - 111
+     - ``hand_busy != 0`` stuck at 1 in the hand-off counter
+     - It only keeps the hand-off chain's clock gate open, which changes power and no output.
