@@ -42,6 +42,14 @@ unchecked. The table lists the records in the order in which they were made.
      - ``scan_en`` bounded by the shift period in the flow's constraints
      - 3,749 of the 5,944 failing ends after the clock tree came from ``scan_en`` and none do now; the routed WNS
        stays at -88.9 ps
+   * - ``synth_shared_banks.rst``
+     - synthesis
+     - cell count and slack after the lane array and cost unit were made smaller
+     - 116,786 cells at 8 lanes and 93,279 at 4; the layout estimate misses 680 ps by 83 ps
+   * - ``route_shared_banks.rst``
+     - every layout stage
+     - run C, the shared-bank netlist through routing and GDS in a clean checkout
+     - no router violation, setup +6.1 ps at SS and hold +4.8 ps at FF on the flow's extraction; clock skew 189 ps
 
 Flow runs
 ---------
@@ -84,3 +92,11 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - 125 gcell edges over the adjusted capacity, all with free tracks
      - 0
      - 44,673
+   * - run C, shared-bank netlist, clean checkout of ``5e35fa0``
+     - final
+     - +6.1
+     - 0
+     - 4.8
+     - 93 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 32,817 at placement
