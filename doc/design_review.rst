@@ -47,7 +47,7 @@ First review
      - With fewer than 8 lanes a pass needs two rounds and a fixed pass-2 slot at cycle 64 is missed. A ninth lane idles.
      - The scheduler spreads a pass over ``ceil(8 / LANES)`` rounds and starts pass 2 at ``64·ROUNDS`` cycles, once pass 1
        has resolved. 8 lanes planned.
-     - cell count at 8 lanes; RTL elaborated at 4 and 9 lanes
+     - cell count at 8 lanes (116,786) and at 4 (93,279); RTL linted at 4, 8 and 9 lanes; datapath unit bench at 4, 8 and 9
    * - R6
      - medium
      - The first latency table had no pipeline stages, leaving 3 cycles of margin where 8 were claimed.
@@ -108,7 +108,8 @@ Second review
      - Open. The sign-off constraints count port budgets from the mean arrival at the registers, and the integration
        notes hand over that arrival for each corner. The clock tree targets an insertion delay that also meets the
        budgets with no outside latency.
-     - a timing check of every port against the ``clk`` pin with no outside latency, on the routed layout (not run yet)
+     - a timing check of every port against the ``clk`` pin with no outside latency, on the routed layout (not written
+       yet, listed as pending)
    * - S4
      - high
      - An APB write to a distortion coefficient between a job's pass-1 and pass-2 costs compares costs under two
