@@ -175,7 +175,9 @@ The bench runs at the planned ``LANES = 8`` only, because sign-off runs it witho
 lane counts are only elaborated. A job accepted in the same cycle as an APB write to its own lambda entry is never set
 up on purpose, since the bench writes only entries that no running job uses. A lambda access meeting a job's lambda read
 in the same cycle happens by chance and is not forced. The scan ports stay low, and scan shift is simulated separately.
-The row-clamping revision has no run yet.
+The row-clamping revision has no run yet. Its runs will take heights of 1080, 2160 and 4320 lines (review finding R4),
+windows that cross the last picture row, and a window that starts below it, which the reference cache sends with the
+last picture row as its row 0 (review finding S2: height 1080, ``window_row`` 1088, every row a copy of row 0).
 
 Mutants
 -------
