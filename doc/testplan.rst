@@ -111,8 +111,10 @@ Runs
    * - ``stalls``
      - stalls
      - Random stalls of 20% to 70% on every stream, drawn from the seed, and three stretches of 200 to 700 cycles with
-       ``res_ready`` low, which fill the result queue. Run with seeds 1 and 2.
-     - R1 (no result lost, duplicated or changed, the queue holds while ``res_ready`` is low); stream rules
+       ``res_ready`` low, which fill the result queue. Run with seeds 1 and 2. The case's last job drives the weighted
+       SSE term of the distortion just past 2^28, so that only its top bit saturates the distortion.
+     - R1 (no result lost, duplicated or changed, the queue holds while ``res_ready`` is low); stream rules; the
+       distortion's saturation
    * - ``single``
      - single
      - The upstream sends one window, then its job, and waits for the result before it sends the next window.
@@ -182,9 +184,11 @@ last picture row as its row 0 (review finding S2: height 1080, ``window_row`` 10
 Mutants
 -------
 
-The sign-off command's mutant check runs in CI. On commit ``0452470`` it caught 29 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic, against bars of 26 and 14, in 15.5 minutes. Three mutants survive and
-have no better test yet:
+The sign-off command's mutant check runs in CI. It now catches all 30 mutants drawn over all modules and 18 of the 20
+drawn in control logic, against bars of 26 and 14, in about 14 minutes. On commit ``0452470`` one more survived,
+``u_cost.weighted_4[28]`` stuck at 0 in the saturation test of the weighted SSE term, because no case drove that term
+past bit 27 without also setting a lower bit of the test. The last job of case ``stalls`` now does, and catches it. Two
+mutants survive and have no better test:
 
 .. list-table::
    :header-rows: 1
@@ -192,10 +196,6 @@ have no better test yet:
    * - mutant
      - change
      - why no run catches it
-   * - 10
-     - ``u_cost.weighted_4[28]`` stuck at 0 in the saturation test of the weighted SSE term
-     - No case drives the weighted SSE term past bit 27 of that product without also setting a lower bit of the test.
-       A case with ``K_SSE`` at 255 and a busier block would reach it.
    * - 110
      - ``u_lanes.g_lane[6].busy[0]`` stuck at 1
      - It only keeps lane 6's clock gate open longer, which changes power and no output.

@@ -219,19 +219,34 @@ def random_ctu(rng, scene):
     return samples
 
 
-def random_case(name, seed, jobs_per_ctu, out_dir, regs_alt=None):
+def random_case(name, seed, jobs_per_ctu, out_dir, regs_alt=None, regs=None, last_ctu=None):
     rng = random.Random(seed)
     stream = Stream(rng)
     for count in jobs_per_ctu:
         scene = Scene(rng, contrast=rng.uniform(0.3, 1.5))
         ctu = stream.add_ctu(random_ctu(rng, scene))
         random_content_jobs(rng, stream, ctu, scene, count)
-    return write_case(name, stream, realistic_lambdas(), model.Registers(), regs_alt, junk_seed=seed + 1,
+    if last_ctu:
+        last_ctu(stream)
+    return write_case(name, stream, realistic_lambdas(), regs or model.Registers(), regs_alt, junk_seed=seed + 1,
                       out_dir=out_dir)
 
 
+def black_ctu(stream):
+    # A flat window at 925 over a black block: wsse = 1280 * 925^2, and with K_SSE at 255 the weighted SSE term is
+    # 2^28 plus less than 2^23, so only bit 28 of that term saturates the distortion.
+    ctu = stream.add_ctu([[0] * 64 for _ in range(64)])
+    stream.add_job(ctu, 7, 7, 0, 0, 30, True, [[925] * 17 for _ in range(17)])
+
+
 def stalls(out_dir):
-    return random_case("stalls", 31, (40, 1, 23), out_dir)
+    regs = model.Registers(k_sse=255)
+    outcome = random_case("stalls", 31, (40, 1, 23), out_dir, regs=regs, last_ctu=black_ctu)
+    last = outcome["default"][-1].best
+    weighted = ((last.terms["wsse"] >> 4) * regs.k_sse) >> 6
+    require(1 << 28 <= weighted < (1 << 28) + (1 << 23), "the last job's weighted SSE term just past 2^28")
+    require(last.terms["dist"] == model.COST_MAX, "the last job's distortion saturated by that term")
+    return outcome
 
 
 def reset(out_dir):
