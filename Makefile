@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint eqcheck layout check-floorplan check-layout signoff-design signoff-early signoff image ci clean FORCE
+.PHONY: all synth lint eqcheck layout check-floorplan check-layout check-clock signoff-design signoff-early signoff image ci clean FORCE
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -124,6 +124,23 @@ check-layout: $(LAYOUT_CHECK_DB)
 	@status=0; $(call run_layout_check,$(LAYOUT_CHECK),$<,$(LAYOUT_FAULTS),$(CHECK_DIR)/layout_bad.log,$(LAYOUT_CHECK_SETTINGS)) \
 	  || status=$$?; $(call expect_failure,check_layout,$(CHECK_DIR)/layout_bad.log)
 
+# Clock tree
+# check-clock measures the routed tree's insertion delay and skew in each mode at each corner, one session each,
+# and must fail on its bad case too.
+CLOCK_CHECK := scripts/check_clock.tcl
+CLOCK_FAULTS := tests/cases/clock_bad.tcl
+CLOCK_VIEWS := func/slow func/fast shift/slow shift/fast
+
+check-clock: $(call stage_db,final)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; for view in $(CLOCK_VIEWS); do \
+	  mode=$${view%/*}; corner=$${view#*/}; \
+	  $(call run_layout_check,$(CLOCK_CHECK),$<,,$(CHECK_DIR)/clock_$${mode}_$${corner}.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner) \
+	    || failed=1; \
+	done; test $$failed -eq 0
+	@status=0; $(call run_layout_check,$(CLOCK_CHECK),$<,$(CLOCK_FAULTS),$(CHECK_DIR)/clock_bad.log,CHECK_MODE=func CHECK_CORNER=slow) \
+	  || status=$$?; $(call expect_failure,check_clock,$(CHECK_DIR)/clock_bad.log)
+
 # Equivalence
 # The flow's last netlist (the synthesized one until a layout stage exists) against the RTL.
 EQ_DIR := $(BUILD)/eqcheck
@@ -170,7 +187,7 @@ image: $(call stage_db,final)
 # Continuous integration
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
 # so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout.
-CI_STEPS := signoff-design synth layout check-floorplan check-layout signoff-early eqcheck
+CI_STEPS := signoff-design synth layout check-floorplan check-layout check-clock signoff-early eqcheck
 ci:
 	@for tool in $(TOOL_COMMANDS) klayout; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
 	@passed=0; failed=0; \

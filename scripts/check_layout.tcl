@@ -114,6 +114,45 @@ foreach inst [$block getInsts] {
 judge layout_macros [expr {$macro_count > 0 && [llength $astray] == 0}] \
   "$macro_count macros, [llength $astray] unplaced or outside the core[first_few $astray]"
 
+# Utilization against the outline
+# The core must be the frozen outline once config.tcl gives it, and the final cells, taps and macros must leave
+# the same routing room as at placement (at most 80% of the core). Filler and decap cells only fill the gaps.
+set cell_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_SL $name]} {
+    incr slvt_count
+  }
+}
+set core_width_um [expr {[$core dx] / $dbu}]
+set core_height_um [expr {[$core dy] / $dbu}]
+set utilization [expr {$cell_area / ($core_width_um * $core_height_um)}]
+set outline_ok 1
+set outline_note "no frozen outline in config.tcl"
+if {$core_width ne ""} {
+  set outline_ok [expr {abs($core_width_um - $core_width) < 0.01 && abs($core_height_um - $core_height) < 0.01}]
+  set outline_note [format "frozen outline %.2f x %.2f um" $core_width $core_height]
+}
+judge layout_utilization [expr {$outline_ok && $utilization <= 0.80}] \
+  [format "core %.2f x %.2f um (%s), %.1f %% used by cells, taps and macros" $core_width_um $core_height_um \
+    $outline_note [expr {100 * $utilization}]]
+
+# Threshold voltage mix: SLVT at most 25% of the logic cells
+set slvt_share [expr {$cell_count == 0 ? 1.0 : double($slvt_count) / $cell_count}]
+judge layout_slvt_share [expr {$cell_count > 0 && $slvt_share <= 0.25}] \
+  [format "%d of %d logic cells SLVT (%.1f %%), limit 25 %%" $slvt_count $cell_count [expr {100 * $slvt_share}]]
+
 # Supply pins of every instance, on a net of their kind
 set supply_pins [dict create]
 foreach library [[ord::get_db] getLibs] {

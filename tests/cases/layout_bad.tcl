@@ -42,3 +42,22 @@ foreach net [$block getNets] {
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [$tech findLayer M3] [expr {$dbu / 2}] [expr {$dbu / 2}] [expr {$dbu / 2 + 72 * $dbu / 1000}] \
   [expr {$dbu * 3 / 2}] STRIPE
+
+# A third of the logic cells moved from RVT to SLVT
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$swapped >= 40000 || [$master isBlock] || ![regexp {^(.*_ASAP7_75t)_R$} [$master getName] -> base]
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set slvt [$db findMaster ${base}_SL]
+  if {$slvt ne "NULL" && [$inst swapMaster $slvt]} {
+    incr swapped
+  }
+}
+
+# The core's south edge raised by a fifth of its height, below the macros, so the cells crowd it
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [expr {[$core yMin] + [$core dy] / 5}] [$core xMax] [$core yMax]]

@@ -1,0 +1,182 @@
+# Clock insertion delay and skew of the routed layout, at one corner in one mode
+# CHECK_DB: the routed .odb (default build/spce/final/spce.odb), CHECK_SPEF: its parasitics (default beside it),
+# CHECK_CORNER: slow or fast, CHECK_MODE: func or shift, CHECK_OUT: a folder for the reports,
+# CHECK_EDIT: a script applied first, for tests.
+source [file join [file dirname [info script]] .. flow config.tcl]
+set_thread_count $thread_count
+
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set database [setting CHECK_DB [file join $build_dir final $design.odb]]
+set spef_file [setting CHECK_SPEF "[file rootname $database].spef"]
+set corner [setting CHECK_CORNER slow]
+set mode [setting CHECK_MODE func]
+set out_dir [setting CHECK_OUT [file join $build_dir checks]]
+set edit_script [setting CHECK_EDIT ""]
+file mkdir $out_dir
+
+# Open items
+# A failing item passes as open only under a row of the pending list whose key is the item's name.
+set pending_file [setting CHECK_PENDING [file join $project_dir signoff pending]]
+set pending [dict create]
+set stream [open $pending_file]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\S+)\s+(.*)$} $line -> key reason] && ![string match *:* $key]} {
+    dict set pending $key $reason
+  }
+}
+close $stream
+
+set failures 0
+set open_items 0
+proc judge {name ok detail {judged 1}} {
+  global failures open_items pending
+  if {$ok} {
+    set verdict ok
+  } elseif {$judged && [dict exists $pending $name]} {
+    set verdict open
+    incr open_items
+  } else {
+    set verdict FAIL
+    incr failures
+  }
+  puts [format "%-4s %-24s %s" $verdict $name $detail]
+}
+
+# One corner a session
+# With both corners loaded, a clock's latency can mix their delays, so each corner is read alone.
+if {![dict exists $corner_libraries $corner]} {
+  error "unknown corner $corner"
+}
+set process [dict get $corner_libraries $corner]
+set library_dir [file join $platform_dir lib NLDM]
+foreach vt $vt_tags {
+  set vt_name [dict get $vt_names $vt]
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+    regexp {^(\w+)_(\d+\.lib.*)$} $group -> kind suffix
+    read_liberty [file join $library_dir asap7sc7p5t_${kind}_${vt_name}_${process}_nldm_$suffix]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty [file join $library_dir $macro.lib]
+}
+read_db $database
+if {$edit_script ne ""} {
+  source $edit_script
+}
+
+# Mode constraints and parasitics
+# In functional mode the port budgets count from the clock pins, for the check of design review S3 below.
+set ::port_reference pin
+read_sdc [file join $project_dir constraints spce_$mode.sdc]
+set_propagated_clock [all_clocks]
+read_spef $spef_file
+
+# Ports against the clock pins
+# The chip may give the block no latency of its own, so every port path must also meet its budget counted from
+# the clk and pclk pins, with the derates of the constraints.
+if {$mode eq "func"} {
+  set worst [dict create max {} min {}]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        set entry [dict get $worst $side]
+        if {$entry eq "" || $slack < [lindex $entry 1]} {
+          dict set worst $side [list [get_property $port full_name] $slack]
+        }
+      }
+    }
+  }
+  lassign [dict get $worst max] setup_port setup_slack
+  lassign [dict get $worst min] hold_port hold_slack
+  if {$setup_port eq "" || $hold_port eq ""} {
+    judge port_budget_clk_pin 0 "no timed port path" 0
+  } else {
+    judge port_budget_clk_pin [expr {$setup_slack >= 0 && $hold_slack >= 0}] \
+      [format "worst setup slack %.1f ps at %s, hold %.1f ps at %s" $setup_slack $setup_port $hold_slack $hold_port]
+  }
+}
+
+# The tree is judged at nominal delay, so the on-chip variation derates of the constraints are set aside here.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set macros [get_lib_cells [lmap macro $macro_masters {string cat */ $macro}]]
+set_timing_derate -cell_delay -early 1.0 $macros
+set_timing_derate -cell_delay -late 1.0 $macros
+
+# Sinks: register and macro clock pins of each clock
+proc sink_pins {clock} {
+  set pins [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "is_clock==1"]
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins -quiet [$inst getName]/clk]
+      set clocks [lmap object [get_property -quiet $pin clocks] {get_property $object name}]
+      if {$clock in $clocks} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+  return [lsort -unique [concat $pins $macro_pins]]
+}
+
+
+set report [open [file join $out_dir clock_${mode}_${corner}.rpt] w]
+puts $report "Clock arrival at the sinks, $mode mode, $process corner, nominal delay, rising edge (ps)"
+foreach {clock limited} {clk 1 pclk 0} {
+  set arrivals {}
+  set slews {}
+  foreach pin [sink_pins $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      set arrival NaN
+    }
+    lappend arrivals [list [get_property $pin full_name] $arrival]
+    lappend slews [get_property $pin slew_max]
+  }
+  set untimed [lsearch -all -inline -index 1 -exact $arrivals NaN]
+  set timed [lsort -real -index 1 [lsearch -all -inline -index 1 -not -exact $arrivals NaN]]
+  if {[llength $timed] == 0} {
+    judge ${clock}_sinks 0 "no timed sink" 0
+    continue
+  }
+  set earliest [lindex $timed 0 1]
+  set latest [lindex $timed end 1]
+  set skew [expr {$latest - $earliest}]
+  set worst_slew [tcl::mathfunc::max {*}$slews]
+
+  puts $report "\n$clock: [llength $timed] sinks, [llength $untimed] without an arrival"
+  puts $report [format "insertion %.1f to %.1f, skew %.1f, largest sink slew %.1f" $earliest $latest $skew $worst_slew]
+  puts $report "earliest:"
+  foreach entry [lrange $timed 0 4] {
+    puts $report [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  puts $report "latest:"
+  foreach entry [lrange $timed end-4 end] {
+    puts $report [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  puts $report "histogram, 10 ps bins:"
+  set bins [dict create]
+  foreach entry $timed {
+    dict incr bins [expr {int(floor([lindex $entry 1] / 10.0)) * 10}]
+  }
+  foreach bin [lsort -integer [dict keys $bins]] {
+    puts $report [format "  %5d  %6d" $bin [dict get $bins $bin]]
+  }
+
+  set detail [format "%d sinks, %.1f to %.1f ps, skew %.1f ps, sink slew up to %.1f ps" \
+    [llength $timed] $earliest $latest $skew $worst_slew]
+  if {$limited} {
+    judge ${clock}_sinks [expr {[llength $untimed] == 0}] "[llength $untimed] sinks without a clock arrival"
+    judge ${clock}_insertion [expr {$latest <= $cts_max_latency}] "$detail, limit $cts_max_latency ps"
+    judge ${clock}_skew [expr {$skew <= $cts_max_skew}] "skew [format %.1f $skew] ps, limit $cts_max_skew ps"
+  } else {
+    puts [format "%-4s %-24s %s" info $clock $detail]
+  }
+}
+close $report
+
+puts [expr {$failures == 0 ? "check_clock: pass, $open_items open" : "check_clock: $failures failed, $open_items open"}]
+exit [expr {$failures == 0 ? 0 : 1}]
