@@ -7,7 +7,8 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
-TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF)
+POPPY ?= poppy
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF) $(POPPY)
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -39,6 +40,14 @@ define run_layout
 	$(if $(ECO_EDIT),SPCE_ECO_EDIT=$(ECO_EDIT)) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$1/$1.log flow/$1.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/$1/$1.log; exit 1; }
+endef
+
+# $(call run_layout_script,SCRIPT,LOG,SETTINGS) runs a layout script outside the stages, such as the hand-off views,
+# with the settings as environment variables.
+define run_layout_script
+	@echo "layout: $1 $3, log in $2"
+	@$3 SPCE_BUILD_DIR=$(BUILD) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $2 $1 > /dev/null \
+	  || { tail -20 $2; exit 1; }
 endef
 
 # Netlist of a layout stage, for the equivalence check; physical cells are left out.
@@ -111,6 +120,29 @@ define run_lint
 	@echo "lint: $(words $(RTL_FILES)) files of rtl/"
 	@$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(DESIGN) -GLANES=$(LANES) \
 	  $(LINT_DIR)/kit.vlt tools/lint_waivers.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES)
+endef
+
+# Simulation of the scan shift and reset benches
+# The simulator runs four-state and starts every register and memory unknown. Gate-level runs take the kit's
+# cell models without their timing (-nospecify), so every cell is a zero-delay gate.
+SIM_THREADS := 4
+
+# $(call run_scan_sim,NETLIST,CHAINS,LOG) shifts through every chain of NETLIST as CHAINS describes them, and prints
+# the chain lines and the final line. The exit code is the simulator's.
+define run_scan_sim
+( echo "scan shift: $1 with $2, log in $3"; \
+  printf '%s\n' tb/spce_scan_tb.sv $1 $(addprefix -v ,$(SIM_NETLIST_MODELS)) > $(basename $3).f; \
+  $(POPPY) sim -f $(basename $3).f --top spce_scan_tb -nospecify --threads $(SIM_THREADS) +chains=$2 > $3 2>&1; \
+  status=$$?; grep -E '^(ok|FAIL) ' $3; grep -E '^scan_shift: ' $3 || tail -5 $3; exit $$status )
+endef
+
+# $(call run_reset_sim,NAME,SOURCES,LOG) resets the design of SOURCES (RTL or a netlist, with its models) from
+# unknown registers, and prints what was unknown and the final line.
+define run_reset_sim
+( echo "reset from unknown registers: $1, log in $3"; \
+  printf '%s\n' tb/spce_reset_xsim_tb.sv $2 > $(basename $3).f; \
+  $(POPPY) sim -f $(basename $3).f --top spce_reset_xsim_tb -nospecify --threads $(SIM_THREADS) > $3 2>&1; \
+  status=$$?; grep -E '^(ok|FAIL|note:) |^[a-z_]+ is |^apb: ' $3; grep -E '^reset_xsim: [0-9]' $3 || tail -5 $3; exit $$status )
 endef
 
 # Sign-off
