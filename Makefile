@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint eqcheck layout check-floorplan check-layout check-clock signoff-design signoff-early signoff image ci clean FORCE
+.PHONY: all synth lint eqcheck layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff image ci clean FORCE
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -140,6 +140,85 @@ check-clock: $(call stage_db,final)
 	done; test $$failed -eq 0
 	@status=0; $(call run_layout_check,$(CLOCK_CHECK),$<,$(CLOCK_FAULTS),$(CHECK_DIR)/clock_bad.log,CHECK_MODE=func CHECK_CORNER=slow) \
 	  || status=$$?; $(call expect_failure,check_clock,$(CHECK_DIR)/clock_bad.log)
+
+# Scan shift and reset simulations
+# scan-sim traces the chains of the final netlist and shifts a pattern through all of them. reset-sim resets the
+# final netlist and the RTL from unknown registers. Each must fail on its bad copies of the netlist too, which
+# tests/cases/ writes into $(SCAN_DIR)/bad.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST := $(BUILD)/final/$(DESIGN).v
+SCAN_TRACER := scripts/scan_chains.py
+SCAN_CHAINS := $(SCAN_DIR)/chains.hex
+SCAN_FAULTS := tests/cases/scan_bad.py
+RESET_FAULTS := tests/cases/reset_bad.py
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+NETLIST_PINS := $(CELL_MODEL_DIR) tb/models
+
+# Cell models
+# The kit models its cells at RVT only. The LVT and SLVT cells are the same functions, so their models are
+# run-time copies with the names changed.
+KIT_CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+VT_CELL_MODELS := $(foreach vt,L SL,$(patsubst %.v,$(SCAN_DIR)/cells/%_$(vt).v,$(notdir $(KIT_CELL_MODELS))))
+MACRO_MODELS := $(filter-out tb/models/ICG%,$(wildcard tb/models/*.v))
+SIM_NETLIST_MODELS := $(KIT_CELL_MODELS) $(VT_CELL_MODELS) $(MACRO_MODELS)
+
+$(SCAN_DIR)/cells/%_L.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(dir $@)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SCAN_DIR)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(dir $@)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# $(call trace_chains,NETLIST,LOG): the chain tracer's verdict lines; the exit code is the tracer's
+define trace_chains
+( echo "scan chains: $1, log in $2"; \
+  python3 $(SCAN_TRACER) $1 --models $(NETLIST_PINS) $(if $3,--out $3) > $2 2>&1; \
+  status=$$?; grep -E '^FAIL ' $2; grep -E '^scan_chains: ' $2 || tail -5 $2; exit $$status )
+endef
+
+# The bad copies swap the SI nets of one register in chain 2 and one in chain 9, or leave one SI of chain 5 open.
+# The swap must fail in the tracer and, shifted with the good netlist's chains, in the bench.
+scan-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "scan-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/bad
+	@$(call trace_chains,$(SCAN_NETLIST),$(SCAN_DIR)/chains.log,$(SCAN_CHAINS))
+	@$(call run_scan_sim,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR)/shift.log)
+	@for fault in swap cut; do \
+	  python3 $(SCAN_FAULTS) $(SCAN_NETLIST) --models $(NETLIST_PINS) --fault $$fault --out $(SCAN_DIR)/bad/$$fault.v \
+	    || exit 1; \
+	  status=0; $(call trace_chains,$(SCAN_DIR)/bad/$$fault.v,$(SCAN_DIR)/bad/chains_$$fault.log) || status=$$?; \
+	  $(call expect_failure,scan_chains,$(SCAN_DIR)/bad/chains_$$fault.log); \
+	done
+	@status=0; $(call run_scan_sim,$(SCAN_DIR)/bad/swap.v,$(SCAN_CHAINS),$(SCAN_DIR)/bad/shift_swap.log) \
+	  || status=$$?; $(call expect_failure,scan_shift,$(SCAN_DIR)/bad/shift_swap.log)
+
+# The bad copy takes the reset from the register behind apb_pslverr.
+reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "reset-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/bad
+	@$(call run_reset_sim,$(SCAN_NETLIST),$(SCAN_NETLIST) $(addprefix -v ,$(SIM_NETLIST_MODELS)),$(SCAN_DIR)/reset_netlist.log)
+	@$(call run_reset_sim,RTL,$(RTL_FILES) $(addprefix -v ,$(wildcard tb/models/*.v)),$(SCAN_DIR)/reset_rtl.log)
+	@python3 $(RESET_FAULTS) $(SCAN_NETLIST) --models $(NETLIST_PINS) --out $(SCAN_DIR)/bad/reset.v
+	@status=0; $(call run_reset_sim,$(SCAN_DIR)/bad/reset.v,$(SCAN_DIR)/bad/reset.v $(addprefix -v ,$(SIM_NETLIST_MODELS)),$(SCAN_DIR)/bad/reset.log) \
+	  || status=$$?; $(call expect_failure,reset_xsim,$(SCAN_DIR)/bad/reset.log)
+
+# Hand-off views
+# The Liberty model of each corner comes from a session of its own, and the constraints of each mode as the timer
+# reads them. GDS, netlist and parasitics are the final stage's.
+VIEW_DIR := $(BUILD)/views
+
+$(VIEW_DIR)/inputs.sha256: $(call stage_db,final) FORCE
+	$(call stamp,$@,$(call stage_db,final) flow/views.tcl flow/config.tcl constraints/spce_func.sdc constraints/spce_shift.sdc,views)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha256
+	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/func_slow.log,VIEW_MODE=func VIEW_CORNER=slow)
+	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/func_fast.log,VIEW_MODE=func VIEW_CORNER=fast)
+	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/shift_slow.log,VIEW_MODE=shift VIEW_CORNER=slow)
+	cp $(addprefix $(BUILD)/final/$(DESIGN).,gds v spef) $(VIEW_DIR)/
+
+views: $(VIEW_DIR)/$(DESIGN).lef
+	@ls $(VIEW_DIR)
 
 # Equivalence
 # The flow's last netlist (the synthesized one until a layout stage exists) against the RTL.

@@ -22,8 +22,12 @@ set_timing_derate -cell_delay -early 0.90 $macros
 set_timing_derate -cell_delay -late 1.10 $macros
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off timing model leaves the drivers out (model_view set), because a model would count them into every
+# arc and the chip drives the ports with its own cells.
+if {![info exists ::model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 4 [all_outputs]
 
 # Port budgets, 40% of the shift period from the mean clock arrival

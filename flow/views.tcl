@@ -1,0 +1,43 @@
+# Hand-off views of the final layout, one corner and mode a session
+# VIEW_CORNER (slow or fast) and VIEW_MODE (func or shift) pick the session. A functional session writes the
+# corner's timing model, and a slow one the mode's constraints as the timer reads them, with the LEF abstract in
+# functional mode.
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set process [dict get $corner_libraries $corner]
+set view_dir [file join $build_dir views]
+file mkdir $view_dir
+
+# One corner's libraries
+# With both corners loaded, the fast model would take clock-to-output delays of the slow corner.
+set library_dir [file join $platform_dir lib NLDM]
+foreach vt $vt_tags {
+  set vt_name [dict get $vt_names $vt]
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+    regexp {^(\w+)_(\d+\.lib.*)$} $group -> kind suffix
+    read_liberty [file join $library_dir asap7sc7p5t_${kind}_${vt_name}_${process}_nldm_$suffix]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty [file join $library_dir $macro.lib]
+}
+read_db [file join $build_dir final $design.odb]
+
+# Constraints without the port drivers, on the extracted wires
+set ::model_view 1
+read_sdc [file join $project_dir constraints spce_$mode.sdc]
+set_propagated_clock [all_clocks]
+read_spef [file join $build_dir final $design.spef]
+
+if {$mode eq "func"} {
+  write_timing_model -library_name ${design}_$process -cell_name $design [file join $view_dir ${design}_$process.lib]
+}
+if {$corner eq "slow"} {
+  write_sdc -map_hpins [file join $view_dir ${design}_$mode.sdc]
+}
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+}
