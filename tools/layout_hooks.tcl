@@ -1,7 +1,7 @@
 # laypnr settings and reports for flow/ and scripts/check_layout.tcl, sourced through SPCE_LAYOUT_HOOKS
 
 # Repair: high effort at placement, and setup repair past an end that is out of reach
-if {$stage in {place cts route eco}} {
+if {$stage in {place cts route close eco}} {
   set_effort [expr {$stage eq "place" ? "high" : "normal"}]
   set_opt_config -close_reachable 1
 }
@@ -20,13 +20,13 @@ proc wiring_faults {} {
 proc stage_reports {} {
   global build_dir stage
   set folder [file join $build_dir $stage]
-  if {$stage in {place cts route final eco}} {
+  if {$stage in {place cts route close final eco}} {
     report_failing_paths -max_count 500 -file [file join $folder failing_paths.json]
   }
   if {$stage eq "place"} {
     check_routability -allow_congestion -report_file [file join $folder congestion.rpt]
   }
-  if {$stage in {route eco}} {
+  if {$stage in {route close eco}} {
     if {[wiring_faults] != 0} {
       error "check_wiring found faults"
     }
