@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint eqcheck layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff image ci clean FORCE
+.PHONY: all synth lint eqcheck layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -51,15 +51,18 @@ lint:
 # Each stage of flow/ reads the database of the stage before it (the floorplan reads the netlist) and writes
 # $(BUILD)/STAGE/$(DESIGN).odb and .def. A stage is redone when its script, the flow's shared settings, the
 # layout tool's hooks, the constraints, its own inputs or the database before it change in content.
-STAGES := floorplan pdn place cts route final
+STAGES := floorplan pdn place cts route close final
 previous_pdn := floorplan
 previous_place := pdn
 previous_cts := place
 previous_route := cts
-previous_final := route
-previous_eco := route
+previous_close := route
+previous_final := close
+previous_eco := close
+inputs_close := flow/incremental.tcl
+inputs_eco := flow/incremental.tcl
 inputs_final := flow/merge_gds.py
-FLOW_SHARED := $(filter-out $(patsubst %,flow/%.tcl,$(STAGES) eco),$(wildcard flow/*.tcl))
+FLOW_SHARED := flow/config.tcl flow/setup.tcl
 stage_db = $(BUILD)/$1/$(DESIGN).odb
 stage_input = $(if $(previous_$1),$(call stage_db,$(previous_$1)),$(SYNTH_NETLIST))
 
@@ -85,7 +88,7 @@ layout: $(if $(LAST_STAGE),$(call stage_db,$(LAST_STAGE)))
 # The eco stage runs the edit script that ECO_EDIT names on the routed database (make eco ECO_EDIT=FILE), and
 # writes $(BUILD)/eco. It is not one of the flow's stages.
 ECO_EDIT ?=
-inputs_eco := $(ECO_EDIT)
+inputs_eco += $(ECO_EDIT)
 ifneq ($(filter eco $(call stage_db,eco),$(MAKECMDGOALS)),)
 ifeq ($(ECO_EDIT),)
 $(error eco: ECO_EDIT must name the edit script)
@@ -104,7 +107,7 @@ LAYOUT_CHECK := scripts/check_layout.tcl
 LAYOUT_FAULTS := tests/cases/layout_bad.tcl
 LAYOUT_CHECK_STAGE ?= $(LAST_STAGE)
 LAYOUT_CHECK_DB := $(if $(LAYOUT_CHECK_STAGE),$(call stage_db,$(LAYOUT_CHECK_STAGE)))
-LAYOUT_CHECK_SETTINGS := CHECK_DRC=$(BUILD)/$(if $(filter eco,$(LAYOUT_CHECK_STAGE)),eco,route)/drc.rpt
+LAYOUT_CHECK_SETTINGS := CHECK_DRC=$(BUILD)/$(if $(filter eco,$(LAYOUT_CHECK_STAGE)),eco,close)/drc.rpt
 
 # $(call expect_failure,NAME,LOG): the check of LOG must have ended with exit 1 and its own count of failures.
 define expect_failure
@@ -118,7 +121,7 @@ check-floorplan: $(call stage_db,place)
 	  || status=$$?; $(call expect_failure,check_floorplan,$(CHECK_DIR)/floorplan_bad.log)
 
 check-layout: $(LAYOUT_CHECK_DB)
-	@test -n "$(filter route final eco,$(LAYOUT_CHECK_STAGE))" || { echo "check-layout: the flow does not route yet"; exit 1; }
+	@test -n "$(filter route close final eco,$(LAYOUT_CHECK_STAGE))" || { echo "check-layout: the flow does not route yet"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@$(call run_layout_check,$(LAYOUT_CHECK),$<,,$(CHECK_DIR)/layout.log,$(LAYOUT_CHECK_SETTINGS))
 	@status=0; $(call run_layout_check,$(LAYOUT_CHECK),$<,$(LAYOUT_FAULTS),$(CHECK_DIR)/layout_bad.log,$(LAYOUT_CHECK_SETTINGS)) \
@@ -245,17 +248,23 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
 EARLY_STAGE := $(if $(filter place,$(FLOW_STAGES)),place)
 EARLY_INPUT := $(if $(EARLY_STAGE),$(BUILD)/place/$(DESIGN).def,$(SYNTH_NETLIST))
 
-# The checks of CI's own sign-off step. Mutants join them from the first landing whose testbench passes.
-DESIGN_CHECKS := lock,design,bench,mutants
+# The checks of CI's own sign-off step: the RTL and its testbench, with mutants and, from RTL freeze on, coverage.
+DESIGN_CHECKS := lock,design,bench,mutants,coverage
 signoff-design:
 	$(call run_signoff,--only $(DESIGN_CHECKS) --out build/signoff/$(DESIGN).design)
 
 signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 	$(call run_signoff,--early $(EARLY_INPUT))
 
-signoff: layout
+# The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
+# after a failure, and the target fails if one did.
+SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim eqcheck views
+signoff-full: layout
 	@test "$(LAST_STAGE)" = final || { echo "signoff: the flow has no final stage yet"; exit 1; }
 	$(call run_signoff)
+
+signoff:
+	@$(call run_steps,$(SIGNOFF_STEPS))
 
 # Layout picture for the README, reduced to 64 colours
 image: $(call stage_db,final)
@@ -265,18 +274,33 @@ image: $(call stage_db,final)
 
 # Continuous integration
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
-# so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout.
-CI_STEPS := signoff-design synth layout check-floorplan check-layout check-clock signoff-early eqcheck
+# so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout. The
+# design checks need only the sources, so they run beside the layout steps on fewer cores.
+CI_STEPS := synth layout check-floorplan check-layout check-clock scan-sim reset-sim signoff-early eqcheck
+CI_DESIGN_THREADS := 6
+
+# $(call run_steps,STEPS) makes each step in turn, reports its time, and fails at the end if one failed.
+define run_steps
+passed=0; failed=0; \
+for step in $1; do \
+  echo "== $$step"; \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
+done; \
+echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
 ci:
 	@for tool in $(TOOL_COMMANDS) klayout; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@mkdir -p build/signoff
+	@start=$$(date +%s); $(MAKE) --no-print-directory signoff-design THREADS=$(CI_DESIGN_THREADS) > build/signoff/ci_design.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > build/signoff/ci_design.status & \
+	$(call run_steps,$(CI_STEPS)) || layout_failed=1; \
+	wait; read status seconds < build/signoff/ci_design.status; \
+	echo "== signoff-design"; cat build/signoff/ci_design.log; echo "== signoff-design took $$seconds s"; \
+	if [ $$status -ne 0 ]; then echo "failed: signoff-design"; fi; \
+	test $$status -eq 0 && test -z "$$layout_failed"
 
 clean:
 	rm -rf $(BUILD) build/lint build/signoff

@@ -64,9 +64,10 @@ set clock_layers M5-M7
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
+set strap_macro_m5 {width 0.12 spacing 0.072 pitch 1.35 offset 0.3}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

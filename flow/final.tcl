@@ -1,6 +1,6 @@
 # Final views: database, DEF, netlists, timing on extracted wires and the merged GDS
 set stage final
-set previous_stage route
+set previous_stage close
 source [file join [file dirname [info script]] setup.tcl]
 
 set out_dir [file join $build_dir $stage]
@@ -52,4 +52,5 @@ foreach macro $macro_masters {
 }
 exec klayout -zz -r [file join $project_dir flow merge_gds.py] \
   -rd tech_file=[file join $platform_dir KLayout asap7.lyt] -rd lef_files=$lef_files -rd cell_gds_files=$gds_files \
-  -rd def_file=[file join $out_dir $design.def] -rd gds_file=[file join $out_dir $design.gds] >@ stdout 2>@ stderr
+  -rd def_file=[file join $out_dir $design.def] -rd gds_file=[file join $out_dir $design.gds] -rd black_boxes=$macro_masters \
+  >@ stdout 2>@ stderr

@@ -29,9 +29,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
-# The macro supply pins are M4 bars across the whole macro, reached by the M5 straps that pass over it.
+# The macro supply pins are thin M4 bars across the whole macro, so a macro's current runs along them to the nearest
+# V4 cut. Its own M5 straps, four times as dense as the core's, keep that run under a micron.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_macro_m5 width] \
+  -spacing [dict get $strap_macro_m5 spacing] -pitch [dict get $strap_macro_m5 pitch] \
+  -offset [dict get $strap_macro_m5 offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

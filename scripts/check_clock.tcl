@@ -145,10 +145,12 @@ foreach {clock limited} {clk 1 pclk 0} {
   set earliest [lindex $timed 0 1]
   set latest [lindex $timed end 1]
   set skew [expr {$latest - $earliest}]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $timed {lindex $entry 1}]] / [llength $timed]}]
   set worst_slew [tcl::mathfunc::max {*}$slews]
 
   puts $report "\n$clock: [llength $timed] sinks, [llength $untimed] without an arrival"
-  puts $report [format "insertion %.1f to %.1f, skew %.1f, largest sink slew %.1f" $earliest $latest $skew $worst_slew]
+  puts $report [format "insertion %.1f to %.1f, mean %.1f, skew %.1f, largest sink slew %.1f" $earliest $latest $mean \
+    $skew $worst_slew]
   puts $report "earliest:"
   foreach entry [lrange $timed 0 4] {
     puts $report [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]]
@@ -166,8 +168,8 @@ foreach {clock limited} {clk 1 pclk 0} {
     puts $report [format "  %5d  %6d" $bin [dict get $bins $bin]]
   }
 
-  set detail [format "%d sinks, %.1f to %.1f ps, skew %.1f ps, sink slew up to %.1f ps" \
-    [llength $timed] $earliest $latest $skew $worst_slew]
+  set detail [format "%d sinks, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, sink slew up to %.1f ps" \
+    [llength $timed] $earliest $latest $mean $skew $worst_slew]
   if {$limited} {
     judge ${clock}_sinks [expr {[llength $untimed] == 0}] "[llength $untimed] sinks without a clock arrival"
     judge ${clock}_insertion [expr {$latest <= $cts_max_latency}] "$detail, limit $cts_max_latency ps"

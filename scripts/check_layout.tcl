@@ -1,6 +1,6 @@
 # Routed database against CI's layout rules and the open items of signoff/pending
 # CHECK_DB: the routed .odb (default build/spce/final/spce.odb), CHECK_SPEF: its parasitics (default beside it),
-# CHECK_DRC: the router's report (default build/spce/route/drc.rpt), CHECK_PENDING: the open items,
+# CHECK_DRC: the router's report (default build/spce/close/drc.rpt), CHECK_PENDING: the open items,
 # CHECK_OUT: a folder for the reports, CHECK_EDIT: a script applied first, for tests.
 source [file join [file dirname [info script]] .. flow config.tcl]
 set_thread_count $thread_count
@@ -10,7 +10,7 @@ proc setting {name default} {
 }
 set database [setting CHECK_DB [file join $build_dir final $design.odb]]
 set spef_file [setting CHECK_SPEF "[file rootname $database].spef"]
-set drc_report [setting CHECK_DRC [file join $build_dir route drc.rpt]]
+set drc_report [setting CHECK_DRC [file join $build_dir close drc.rpt]]
 set pending_file [setting CHECK_PENDING [file join $project_dir signoff pending]]
 set out_dir [setting CHECK_OUT [file join $build_dir checks]]
 set edit_script [setting CHECK_EDIT ""]
