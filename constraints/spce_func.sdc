@@ -94,16 +94,19 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # rst_n and presetn assert asynchronously and reach only two-flop synchronisers (rst_n also the one on the APB
 # side that watches the core reset), so their wires are bounded to one core period instead of timed to a clock.
 set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold is left unchecked there, since the synchronisers take the reset at any time.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB request to the core
 # The request enters clk through spce_sync, and address, write flag and data are held while it is high, so every
 # pclk to clk path is bounded to one core period, which keeps the data ahead of the synchronised request.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold across the crossing is left to the request synchroniser.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core acknowledge to APB
 # The acknowledge enters pclk through spce_sync and read data and error are held while it is high, so every clk to
 # pclk path gets the same bound.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold across the crossing is left to the acknowledge synchroniser.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
