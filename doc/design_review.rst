@@ -106,10 +106,11 @@ Second review
        register at 380 ps of insertion misses. Counted from the registers' mean arrival, the block passes but hands the
        chip a latency it must match.
      - Open. The sign-off constraints count port budgets from the mean arrival at the registers, and the integration
-       notes hand over that arrival for each corner. The clock tree targets an insertion delay that also meets the
-       budgets with no outside latency.
-     - a timing check of every port against the ``clk`` pin with no outside latency, on the routed layout (not written
-       yet, listed as pending)
+       notes hand over that arrival for each corner. No tree from the southwest corner reaches the north edge early
+       enough for the budgets to hold from the pin (mean arrival 263 ps at SS), and sign-off holds port registers
+       within 34 ps of the mean, so the chip must take the block's mean latency.
+     - ``make check-clock`` times every port against the ``clk`` and ``pclk`` pins with no outside latency: ``ref_ready``
+       misses setup by 177 ps at SS (listed as pending)
    * - S4
      - high
      - An APB write to a distortion coefficient between a job's pass-1 and pass-2 costs compares costs under two

@@ -181,6 +181,25 @@ The row-clamping revision has no run yet. Its runs will take heights of 1080, 21
 windows that cross the last picture row, and a window that starts below it, which the reference cache sends with the
 last picture row as its row 0 (review finding S2: height 1080, ``window_row`` 1088, every row a copy of row 0).
 
+Gate-level checks of the final netlist
+--------------------------------------
+
+Two short benches run on the final netlist with the kit's cell models, four-state and without timing, in
+``make scan-sim`` and ``make reset-sim`` (CI and ``make signoff``). ``tb/spce_scan_tb.sv`` holds ``scan_en`` high with
+both resets asserted and shifts a random pattern, 256 bits longer than the longest chain, through all 16 chains at
+200 MHz. ``scripts/scan_chains.py`` first traces each chain from ``scan_out`` back to ``scan_in`` through the scan
+flops and any buffers and inverters, and gives the bench each chain's length, inversion and clock. Every bit must come
+out after exactly that length with that polarity. ``tb/spce_reset_xsim_tb.sv`` starts with every register unknown,
+asserts both resets for their minimum lengths and then holds every valid, ready and APB response output known for
+300 ``pclk`` cycles and across a read of ``ID``. It runs on the RTL as well. Each bench fails on the bad netlists of
+``tests/cases/scan_bad.py`` (two chains crossed, one chain cut) and ``tests/cases/reset_bad.py``.
+
+Coverage
+--------
+
+The sign-off command's coverage check passes on all 12 runs together: 100% of the RTL's lines and 99.8% of its branches
+(first complete sign-off run). It runs in CI from RTL freeze on.
+
 Mutants
 -------
 
