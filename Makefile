@@ -277,7 +277,7 @@ image: $(call stage_db,final)
 # so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout. The
 # design checks need only the sources, so they run beside the layout steps on fewer cores.
 CI_STEPS := synth layout check-floorplan check-layout check-clock scan-sim reset-sim signoff-early eqcheck
-CI_DESIGN_THREADS := 6
+CI_DESIGN_THREADS ?= 6
 
 # $(call run_steps,STEPS) makes each step in turn, reports its time, and fails at the end if one failed.
 define run_steps

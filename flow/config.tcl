@@ -35,11 +35,10 @@ set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
 
-# Fixed at RTL freeze; empty values derive the core from the netlist's cell area.
-if {![info exists core_width]} {
-  set core_width {}
-  set core_height {}
-}
+# Frozen outline, from the netlist of the RTL freeze at 62% (4,882 sites by 696 rows). Empty values would derive
+# the core from the netlist's cell area again.
+set core_width 263.628
+set core_height 187.92
 
 # Macro arrangement, in microns
 set macro_halo 2.0

@@ -9,66 +9,82 @@ channel per engine.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the final layout of the run in the table below: the 16 window banks along the north edge, the source
-macros in the west, the lanes in the middle and the cost unit and selector in the east.
+The picture is the final layout of run F: the 16 window banks along the north edge, the source macros in the west, the
+lanes in the middle and the cost unit and selector in the east.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that added this section. The outline is fixed in `flow/config.tcl`: a core of
+263.628 x 187.92 um (49,541 um2, 1.40:1) and a die of 267.948 x 192.24 um (51,510 um2), 61.5% full at the floorplan.
+From here on an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
 
 Targets and results
 -------------------
 
-Figures are from a clean build of commit `5e35fa0` by `.ci/run` (run C in `runs/README.rst`), at the slow corner (SS,
-0.63 V, 100 C) unless the row says otherwise. Timing figures are the flow's own, on its extraction; the sign-off command's
-timing, power and IR drop have not been run on this layout yet. Every figure that involves the SRAMs is an estimate,
-because the fakeram macros have typical views only.
+Figures are from run F, built from this commit's flow (`runs/README.rst`), at the slow corner (SS, 0.63 V, 100 C)
+unless the row says otherwise. Sign-off figures come from the first complete sign-off run, on run C's layout, and the
+IR drop from run D's grid, which run F keeps; the complete sign-off run of run F follows. Every figure that involves
+the SRAMs is an estimate, because the fakeram macros have typical views only.
 
 | target | limit | result | status |
 |---|---|---|---|
-| core clock, setup at SS after routing | 680 ps | worst slack +6.1 ps | met on the flow's timing |
-| hold at FF after routing | 8 ps uncertainty | worst slack +4.8 ps | met on the flow's timing |
-| throughput, `FIGURE cycles_per_job` | 34 or fewer | 32.08 | met (bench, workload run) |
-| size at 8 lanes | about 82,000 | 116,786 synthesized cells | over, listed as pending |
-| router DRC | 0 | 0 | met |
-| unrouted or open nets, unconnected supply pins | 0 | 0 | met |
-| SLVT share | 25% at most | 15.5% (20,011 of 129,223 placed cells) | met |
-| clock insertion delay | 380 ps at most | 344 ps (the lambda macro) | flow's report only, not yet the project's own script |
-| clock skew | 60 ps at most | 189 ps (155 to 344 ps over every clk sink) | open |
-| outline | about 1.4:1, 62% starting utilization | 263.52 x 187.92 um core, 1.40:1, 61.5% | met, not frozen |
-| signal layers | M1 to M7, M8 and M9 power only | as set | met (floorplan check) |
-| static IR drop | 3% per rail | not run | open |
-| sign-off in func and shift | SIGNOFF PASS | not run in full | open |
+| core clock, setup in both modes | 680 ps | +6.5 ps at SS on the flow's extraction (run C at sign-off: +14.6 ps func, +378.8 ps shift) | met |
+| hold at FF and SS | 8 ps uncertainty | +9.1 ps at FF on the flow's extraction (run C at sign-off: +5.4 ps) | met |
+| clock insertion delay | 380 ps | 246.9 to 302.9 ps at SS, 162.6 to 214.4 ps at FF (`make check-clock`) | met |
+| clock skew | 60 ps | 56.0 ps at SS, 51.8 ps at FF, both modes | met |
+| throughput, `FIGURE cycles_per_job` | 34 or fewer | 32.08 | met |
+| SLVT share | 25% | 21.5% (28,467 of 132,575 logic cells) | met |
+| static IR drop | 3% per rail | 2.96% VDD at the lambda macro (run D) | met, with little left for the chip |
+| router DRC, opens, unrouted nets | 0 | 0 | met |
+| outline | about 1.4:1, 62% starting utilization | 263.628 x 187.92 um core, 1.40:1, 61.5%, 68.1% at the end | met, frozen |
+| size at 8 lanes | about 82,000 | 116,911 synthesized cells | over, listed as pending |
+| coverage | 90% of lines and branches | 100% and 99.8% | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | met |
+| sign-off in func and shift | SIGNOFF PASS | run C: timing, power, coverage, mutants and gate-level simulation passed; IR drop, GDS and configuration items failed and were fixed for run F | open |
 
 What is closed
 --------------
 
-- The specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`) and the
-  test plan (`doc/testplan.rst`).
+- The specification (`doc/interface.rst`, `doc/specification.rst`), the floorplan (`doc/floorplan.rst`), the integration
+  notes (`doc/integration.rst`), the review table (`doc/design_review.rst`) and the test plan (`doc/testplan.rst`).
 - The bit-exact reference model (`model/`) and its cases (`tests/cases/`).
-- The full RTL (`rtl/`), which passes all 12 testbench runs in the sign-off command's simulator.
-- Synthesis, the designed floorplan, power grid, placement with scan, clock tree, routing and GDS at full size, with the
-  floorplan and layout checks, the early sign-off check and equivalence of the flow's netlist with the RTL in CI.
+- The full RTL (`rtl/`), frozen, which passes all 12 testbench runs, the coverage bars and the mutant bars.
+- Synthesis, floorplan, power grid, placement with scan, clock tree, routing, a closing stage on the routed
+  database and the GDS, at full size.
+- The project's own checks: `make check-floorplan` (outline, utilization, keep-outs, pin sides, macro orientation,
+  the row-clamping room, chains), `make check-layout` (placement, supplies, routing, router DRC, SLVT share, final
+  utilization, the flow's slack), `make check-clock` (insertion delay and skew at every corner and mode, and the ports
+  against the clock pins), `make scan-sim` (a shift through all 16 chains of the final netlist) and `make reset-sim`
+  (a four-state reset of the final netlist and the RTL). Each fails on its own bad case.
 
 What is open
 ------------
 
-- A whole `signoff run` of the routed layout in both modes, with its timing, power, IR drop, DRC and LVS.
-- The block is 42% over the planned size, and above the size at which a whole sign-off run was seen to fit this
-  machine (`signoff/pending`, `runs/synth_shared_banks.rst`).
-- Clock skew, with the project's own insertion and skew script, the scan shift simulation and the four-state simulation.
-- Coverage, RTL freeze and the frozen outline, and the row-clamping revision.
+- The complete sign-off run of run F's layout.
+- The block is 42% over the planned size and above the size at which the requirements expect a whole sign-off run to
+  fit this machine; the runs so far fitted in 14 GB (`signoff/pending`, `runs/synth_shared_banks.rst`).
+- Port budgets counted from the clock pin with no outside latency (design review S3): `ref_ready` misses by 177 ps
+  at SS, so the chip must take the block's mean clock arrival (`signoff/pending`, `doc/integration.rst`).
+- The block's own IR drop leaves almost none of the 3% to the chip's grid.
+- The row-clamping revision (ECO).
 
 Building
 --------
 
-The build needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the tools listed in
-`tools/README.rst`, which also says which tool runs each step. The ASAP7 platform is taken from `$FLOW_HOME`.
+The build needs the installed sign-off command `signoff`, OpenROAD, KLayout and the tools listed in `tools/README.rst`,
+which also says which tool runs each step. The ASAP7 platform is taken from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: design and bench checks, synthesis, the layout, the floorplan and layout checks, the early sign-off check and equivalence |
+| `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the layout through GDS, the floorplan, layout and clock checks, the scan and reset simulations, the early sign-off check and equivalence |
+| `make signoff` | the whole sign-off of the final layout, then every own check and the hand-off views; about two hours |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of each mode, in `build/spce/views/` |
 | `make synth`, `make synth LANES=4` | synthesis at 8 lanes, or a trial count at another lane count |
-| `make layout` | floorplan, power grid, placement, clock tree, routing and final GDS, each stage saved in `build/spce/STAGE/` |
-| `make check-floorplan`, `make check-layout` | the placed and routed design against the floorplan, scan and layout targets |
+| `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
 | `make eqcheck`, `make lint`, `make image` | equivalence with the RTL, lint, the layout picture |
 | `python3 model/gen_cases.py` | the test cases, from the reference model |
 
 `build/` can be a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
 Open items stand in `signoff/pending` with their figures, and every run that decided something has a record in `runs/`.
+The design is flat, so the one sign-off run is also its flat timing across the hierarchy.
