@@ -17,12 +17,12 @@ rectangle then takes a width of ``sqrt(1.4 * area)``. The row count is rounded t
 top edge of the core, where the bank macros stand, lies on the M4 track grid of their pins. The die is the core plus a
 margin of 2.16 um on each side for the pins.
 
-.. list-table:: Outline at the plan's estimate and at the current netlist
+.. list-table:: Outline at the plan's estimate and at RTL freeze
    :header-rows: 1
 
    * - figure
      - plan estimate
-     - current netlist
+     - frozen outline
    * - cells
      - 82,000, about 12,300 um2
      - 116,786, 17,589 um2
@@ -31,15 +31,16 @@ margin of 2.16 um on each side for the pins.
      - 12,863 um2
    * - core at 62%
      - about 238 x 170 um
-     - 263.52 x 187.92 um
+     - 263.628 x 187.92 um (49,541 um2), 1.40:1
    * - die
      - about 242 x 175 um
-     - 267.84 x 192.24 um
+     - 267.948 x 192.24 um (51,510 um2)
 
-The current netlist has 42% more cells than the plan's estimate, mainly in the lanes' vertical filters and
-accumulators, so its outline is larger than planned. The arrangement below does not depend on the size, and the widths it needs were checked at the smaller outline.
-Once the RTL is frozen, ``core_width`` and ``core_height`` in ``flow/config.tcl`` fix the outline, and the netlist no
-longer sets it.
+The netlist has 42% more cells than the plan's estimate, mainly in the lanes' vertical filters and accumulators, so
+its outline is larger than planned. The arrangement below does not depend on the size, and the widths it needs were
+checked at the smaller outline. The outline was frozen with the RTL: ``core_width`` and ``core_height`` in
+``flow/config.tcl`` now fix it (4,882 sites by 696 rows), and the netlist no longer sets it. With the frozen netlist
+it starts at 61.5% and ends at 68% after the clock tree, repair and closing stage.
 
 Macros
 ------
@@ -191,21 +192,28 @@ The grid is fed from the M9 straps, which are the block's supply pins. M8 and M9
      - horizontal straps
      - 0.288 um
      - 5.4 um
+   * - M5 over the macros
+     - vertical straps
+     - 0.12 um
+     - 1.35 um
    * - M7
      - vertical straps
      - 0.544 um
-     - 21.6 um
+     - 10.8 um
    * - M8
      - horizontal straps
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
    * - M9
      - vertical straps, pins
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
 
-The M2 rails reach the M5 straps through stacked vias. The macros' supply pins are M4 bars across their whole width,
-which the M5 straps cross, so every macro is joined by V4 vias wherever a strap passes over it. Two via arrays are spread
+The M2 rails reach the M5 straps through stacked vias. The macros' supply pins are M4 bars, 96 nm wide, across their
+whole width, so a macro's current runs along a bar to the nearest V4 cut at about 5 ohm a micron. Each macro therefore
+has M5 straps of its own at a quarter of the core's pitch, which keeps every point of a bar within 0.7 um of a cut. The
+first grid, with the core's straps alone over the macros and M7 to M9 at 21.6 um, dropped 6.7% at the lambda macro on
+the east edge, 16 um from the last VDD strap on M9, and 4.7% at the window banks (``runs/power_grid.rst``). Two via arrays are spread
 for the deck: V6 between M6 and M7 at a cut pitch of 78 nm (V6 needs 45 nm of spacing) and V8 between M8 and M9 at
 114 nm. VDD and VSS straps on M8 and M9 stand 1.2 um apart, since wires as long as the core need 1 um. The platform
 gives M8 and M9 no resistance, so the flow sets them to 8.4 and 8.9 mohm a square for its own estimates.

@@ -50,6 +50,24 @@ unchecked. The table lists the records in the order in which they were made.
      - every layout stage
      - run C, the shared-bank netlist through routing and GDS in a clean checkout
      - no router violation, setup +6.1 ps at SS and hold +4.8 ps at FF on the flow's extraction; clock skew 189 ps
+   * - ``clock_routed.rst``
+     - clock check
+     - insertion delay and skew of the routed tree at every corner and mode, and the ports against the clock pins
+     - run C: skew 32.5 ps (the 189 ps was the tree stage's estimate); run D 60.1 ps; run E 56.0 ps after the closing
+       stage resized 12 late clock leaves; ``ref_ready`` misses by 177 ps counted from the pin
+   * - ``signoff_first_full.rst``
+     - sign-off
+     - the first complete run, on run C's layout, both modes
+     - timing, power, coverage, mutants and gate-level simulation pass; IR drop, LVS, DRC and four configuration items
+       fail, each with its fix
+   * - ``power_grid.rst``
+     - power grid
+     - static IR drop of the first grid and the denser one
+     - 6.69% at the lambda macro (run C), 2.96% (run D)
+   * - ``close_timing.rst``
+     - closing stage
+     - hold after detailed routing, repaired on the routed database
+     - -0.88 ps after routing; +6.25 ps after the closing stage, with no router violation
 
 Flow runs
 ---------
@@ -100,3 +118,27 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - 93 gcell edges over the adjusted capacity, all with free tracks
      - 0
      - 32,817 at placement
+   * - run D, denser grid and the first closing stage, without the SPEF read-back (working tree before ``df7a465``)
+     - final
+     - 0 (met)
+     - 0
+     - 11.06
+     - not recorded
+     - 0
+     - 33,567
+   * - run E, closing stage on the routed SPEF with clock leaf sizing
+     - final
+     - 0 (met)
+     - 0
+     - 6.25
+     - not recorded
+     - 0
+     - 33,734
+   * - run F, frozen outline, commit ``2ebda97``
+     - final
+     - +6.5
+     - 0
+     - 6.25
+     - not recorded
+     - 0
+     - 33,734

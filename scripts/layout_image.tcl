@@ -9,7 +9,7 @@ foreach macro {fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x21} {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Instances/StdCells" visible true
-gui::set_display_controls "Misc/Instances/Names" visible false
-catch {gui::set_display_controls "Layers/*" visible true}
-save_image -width 800 $::env(PNG)
+# Signal and supply wires would cover the whole block, so the picture shows the macros, the cells and the clock nets.
+save_image -width 800 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Nets/Clock true} -display_option {Misc/Instances/Names false} \
+  $::env(PNG)

@@ -9,8 +9,9 @@ channel per engine.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the final layout of run F: the 16 window banks along the north edge, the source macros in the west, the
-lanes in the middle and the cost unit and selector in the east.
+The picture is the final layout of run F with its clock nets and without the other wires: the 16 window banks along
+the north edge, the source macros in the west, the lanes in the middle, and the cost unit and selector in their region
+in the east. The clock enters at the southwest corner.
 
 RTL freeze
 ----------
