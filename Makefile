@@ -294,8 +294,8 @@ endef
 ci:
 	@for tool in $(TOOL_COMMANDS) klayout; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
 	@mkdir -p build/signoff
-	@start=$$(date +%s); $(MAKE) --no-print-directory signoff-design THREADS=$(CI_DESIGN_THREADS) > build/signoff/ci_design.log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > build/signoff/ci_design.status & \
+	@{ start=$$(date +%s); $(MAKE) --no-print-directory signoff-design THREADS=$(CI_DESIGN_THREADS) > build/signoff/ci_design.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > build/signoff/ci_design.status; } & \
 	$(call run_steps,$(CI_STEPS)) || layout_failed=1; \
 	wait; read status seconds < build/signoff/ci_design.status; \
 	echo "== signoff-design"; cat build/signoff/ci_design.log; echo "== signoff-design took $$seconds s"; \
