@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint eqcheck layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE
+.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -225,7 +225,7 @@ views: $(VIEW_DIR)/$(DESIGN).lef
 
 # Equivalence
 # The flow's last netlist (the synthesized one until a layout stage exists) against the RTL.
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 EQ_NETLIST := $(if $(LAST_STAGE),$(EQ_DIR)/$(LAST_STAGE).v,$(SYNTH_NETLIST))
 
 ifneq ($(LAST_STAGE),)
@@ -234,7 +234,7 @@ $(EQ_NETLIST): $(call stage_db,$(LAST_STAGE))
 	$(call write_layout_netlist,$<,$@)
 endif
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml
 	mkdir -p $(EQ_DIR)/in
 	cp -rl $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
@@ -258,7 +258,7 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 
 # The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
 # after a failure, and the target fails if one did.
-SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim eqcheck views
+SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim equivalence views
 signoff-full: layout
 	@test "$(LAST_STAGE)" = final || { echo "signoff: the flow has no final stage yet"; exit 1; }
 	$(call run_signoff)
@@ -276,7 +276,7 @@ image: $(call stage_db,final)
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
 # so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout. The
 # design checks need only the sources, so they run beside the layout steps on fewer cores.
-CI_STEPS := synth layout check-floorplan check-layout check-clock scan-sim reset-sim signoff-early eqcheck
+CI_STEPS := synth layout check-floorplan check-layout check-clock scan-sim reset-sim signoff-early equivalence
 CI_DESIGN_THREADS ?= 6
 
 # $(call run_steps,STEPS) makes each step in turn, reports its time, and fails at the end if one failed.

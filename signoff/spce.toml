@@ -25,7 +25,7 @@ reason = "scan flops and chains are put in at the floorplan and after the first 
 # Registers that synthesis re-encoded
 # The H banks, interpolators and accumulators keep their sums in carry-save form. Synthesis shares and re-encodes
 # the sum and carry registers of those pipelines, so they pair with the RTL's only as a whole, which the equivalence
-# check proves with registers free (make eqcheck).
+# check proves with registers free (make equivalence).
 [[retimed]]
 registers = ["u_lanes.g_bank[*].u_bank.*", "u_lanes.g_lane[*].u_lane.u_interp.*", "u_lanes.g_lane[*].u_lane.u_accum.*"]
 reason = "synthesis re-encodes the carry-save sum and carry registers of the filter and accumulator pipelines"

@@ -83,7 +83,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of each mode, in `build/spce/views/` |
 | `make synth`, `make synth LANES=4` | synthesis at 8 lanes, or a trial count at another lane count |
 | `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
-| `make eqcheck`, `make lint`, `make image` | equivalence with the RTL, lint, the layout picture |
+| `make equivalence`, `make lint`, `make image` | equivalence with the RTL, lint, the layout picture |
 | `python3 model/gen_cases.py` | the test cases, from the reference model |
 
 `build/` can be a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
