@@ -36,7 +36,7 @@ Clocks
 ------
 
 ``clk`` enters at the southwest corner and ``pclk`` beside it on the south edge. The block's own tree reaches the
-registers at these arrivals (run E, nominal delay, ``scripts/check_clock.tcl``):
+registers at these arrivals (run F, nominal delay, ``scripts/check_clock.tcl``):
 
 .. list-table::
    :header-rows: 1
