@@ -68,6 +68,13 @@ unchecked. The table lists the records in the order in which they were made.
      - closing stage
      - hold after detailed routing, repaired on the routed database
      - -0.88 ps after routing; +6.25 ps after the closing stage, with no router violation
+   * - ``signoff_run_f.rst``
+     - sign-off
+     - the whole run on run F, the layout of the RTL freeze
+     - SIGNOFF PASS, 28 checks; setup +12.5 ps and hold +6.2 ps, IR drop 2.96%, no DRC or LVS fault
+
+``signoff.csv`` is written by the sign-off command (``signoff run signoff/spce.toml --record``) from run F's sign-off
+run, and later runs are held to its figures. It is not edited by hand.
 
 Flow runs
 ---------

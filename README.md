@@ -23,26 +23,30 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 Targets and results
 -------------------
 
-Figures are from run F, built from this commit's flow (`runs/README.rst`), at the slow corner (SS, 0.63 V, 100 C)
-unless the row says otherwise. Sign-off figures come from the first complete sign-off run, on run C's layout, and the
-IR drop from run D's grid, which run F keeps; the complete sign-off run of run F follows. Every figure that involves
-the SRAMs is an estimate, because the fakeram macros have typical views only.
+Run F, built from commit `2ebda97` (the RTL freeze), gave **SIGNOFF PASS** in a whole sign-off run of both modes at
+SS, TT and FF (`runs/signoff_run_f.rst`), and each of the project's own checks passed on it but the port check of
+design review S3, which stays open. Later commits change no input of the layout or its constraints. `make signoff` has
+not yet been run as one command from a clean checkout, so the block is not signed off in the full sense of the
+requirements. Figures are
+at the slow corner (SS, 0.63 V, 100 C) unless the row says otherwise, and every figure that involves the SRAMs is an
+estimate, because the fakeram macros have typical views only.
 
-| target | limit | result | status |
+| target | limit | result (run F) | status |
 |---|---|---|---|
-| core clock, setup in both modes | 680 ps | +6.5 ps at SS on the flow's extraction (run C at sign-off: +14.6 ps func, +378.8 ps shift) | met |
-| hold at FF and SS | 8 ps uncertainty | +9.1 ps at FF on the flow's extraction (run C at sign-off: +5.4 ps) | met |
+| core clock, setup | 680 ps | +12.5 ps func, +378.5 ps shift (sign-off); TNS 0 | met |
+| hold, every corner and mode | 8 ps uncertainty | +6.2 ps at FF, +25.1 ps at SS (sign-off) | met |
 | clock insertion delay | 380 ps | 246.9 to 302.9 ps at SS, 162.6 to 214.4 ps at FF (`make check-clock`) | met |
-| clock skew | 60 ps | 56.0 ps at SS, 51.8 ps at FF, both modes | met |
+| clock skew | 60 ps | 56.0 ps at SS, 51.8 ps at FF, both modes (`make check-clock`) | met |
 | throughput, `FIGURE cycles_per_job` | 34 or fewer | 32.08 | met |
-| SLVT share | 25% | 21.5% (28,467 of 132,575 logic cells) | met |
-| static IR drop | 3% per rail | 2.96% VDD at the lambda macro (run D) | met, with little left for the chip |
-| router DRC, opens, unrouted nets | 0 | 0 | met |
+| SLVT share | 25% | 21.5% (28,467 of 132,575 logic cells, `make check-layout`) | met |
+| static IR drop | 3% per rail | 2.96% (18.7 mV) at the lambda macro, over the block's own M9 straps | met, with little left for the chip |
+| power on the workload | none | 227.9 mW, 151.9 mW of it in the SRAMs | |
+| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, as sign-off draws them) | met |
 | outline | about 1.4:1, 62% starting utilization | 263.628 x 187.92 um core, 1.40:1, 61.5%, 68.1% at the end | met, frozen |
-| size at 8 lanes | about 82,000 | 116,911 synthesized cells | over, listed as pending |
+| size at 8 lanes | about 82,000 | 116,911 synthesized cells, 132,575 placed | over, listed as pending |
 | coverage | 90% of lines and branches | 100% and 99.8% | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | met |
-| sign-off in func and shift | SIGNOFF PASS | run C: timing, power, coverage, mutants and gate-level simulation passed; IR drop, GDS and configuration items failed and were fixed for run F | open |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met |
 
 What is closed
 --------------
@@ -62,13 +66,12 @@ What is closed
 What is open
 ------------
 
-- The complete sign-off run of run F's layout.
 - The block is 42% over the planned size and above the size at which the requirements expect a whole sign-off run to
-  fit this machine; the runs so far fitted in 14 GB (`signoff/pending`, `runs/synth_shared_banks.rst`).
+  fit this machine. Run F's run fitted in 19.8 GB (`signoff/pending`).
 - Port budgets counted from the clock pin with no outside latency (design review S3): `ref_ready` misses by 177 ps
   at SS, so the chip must take the block's mean clock arrival (`signoff/pending`, `doc/integration.rst`).
-- The block's own IR drop leaves almost none of the 3% to the chip's grid.
-- The row-clamping revision (ECO).
+- The block's own IR drop leaves almost none of the 3% to the chip's grid, and the clock skew has 4 ps to spare.
+- The row-clamping revision (ECO), with its own sign-off configuration.
 
 Building
 --------
