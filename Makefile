@@ -212,7 +212,7 @@ reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
 VIEW_DIR := $(BUILD)/views
 
 $(VIEW_DIR)/inputs.sha256: $(call stage_db,final) FORCE
-	$(call stamp,$@,$(call stage_db,final) flow/views.tcl flow/config.tcl constraints/spce_func.sdc constraints/spce_shift.sdc,views)
+	$(call stamp,$@,$(call stage_db,final) flow/views.tcl flow/libraries.tcl flow/config.tcl constraints/spce_func.sdc constraints/spce_shift.sdc,views)
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha256
 	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/func_slow.log,VIEW_MODE=func VIEW_CORNER=slow)

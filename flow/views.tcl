@@ -13,17 +13,8 @@ file mkdir $view_dir
 
 # One corner's libraries
 # With both corners loaded, the fast model would take clock-to-output delays of the slow corner.
-set library_dir [file join $platform_dir lib NLDM]
-foreach vt $vt_tags {
-  set vt_name [dict get $vt_names $vt]
-  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
-    regexp {^(\w+)_(\d+\.lib.*)$} $group -> kind suffix
-    read_liberty [file join $library_dir asap7sc7p5t_${kind}_${vt_name}_${process}_nldm_$suffix]
-  }
-}
-foreach macro $macro_masters {
-  read_liberty [file join $library_dir $macro.lib]
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_corner_libraries $process
 read_db [file join $build_dir final $design.odb]
 
 # Constraints without the port drivers, on the extracted wires

@@ -50,17 +50,8 @@ if {![dict exists $corner_libraries $corner]} {
   error "unknown corner $corner"
 }
 set process [dict get $corner_libraries $corner]
-set library_dir [file join $platform_dir lib NLDM]
-foreach vt $vt_tags {
-  set vt_name [dict get $vt_names $vt]
-  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
-    regexp {^(\w+)_(\d+\.lib.*)$} $group -> kind suffix
-    read_liberty [file join $library_dir asap7sc7p5t_${kind}_${vt_name}_${process}_nldm_$suffix]
-  }
-}
-foreach macro $macro_masters {
-  read_liberty [file join $library_dir $macro.lib]
-}
+source [file join $project_dir flow libraries.tcl]
+read_corner_libraries $process
 read_db $database
 if {$edit_script ne ""} {
   source $edit_script
