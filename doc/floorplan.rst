@@ -237,7 +237,9 @@ on M5 to M7, and the tree is built of SLVT buffers under a BUFx24 root, to stay 
 and the skew of 60 ps. Each SRAM clock pin gets a buffer of its own at the pin before the tree is built. The tree
 builder treats that buffer as a gate and balances the branch behind it with the registers, so the macros are clocked
 with the register tree rather than on an early tree of their own. After the tree the constraints are read again, so
-that port budgets count from the registers' mean clock arrival.
+that port budgets count from the registers' mean clock arrival. The tree builder balances on estimated wires, so the
+closing stage after routing times the routed clock wires and gives every leaf buffer whose registers come more than
+25 ps after the mean the next larger clock buffer (12 leaves under the reference buffer's line gate in run F).
 
 Checks
 ------
