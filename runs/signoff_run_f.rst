@@ -71,3 +71,7 @@ What was not checked in full: DRC ran on a fifth of the die (108 of 540 windows,
 comparison rests on random cycles for 1,276 of 72,194 points, and every figure that involves the SRAMs rests on their
 typical views and the specification's 2.5 mW each. ``runs/signoff.csv`` holds the figures that this run recorded, which
 later runs are held to.
+
+``make signoff`` from a clean checkout of commit ``01530df`` rebuilt run F (the same clock figures to 0.1 ps) and passed
+all eight steps in 84 minutes. Its sign-off run gave SIGNOFF PASS with 28 checks, the ``record`` check among them, so its
+figures lie within 2% of ``runs/signoff.csv``. ``lock`` had nothing to compare in that checkout.
