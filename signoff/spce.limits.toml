@@ -109,3 +109,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_job"
 max = 34.0
+
+# Outline fixed at RTL freeze: die 267.948 x 192.24 um (core 263.628 x 187.92 um, 1.40:1, 61.5% at the floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 51520.0
