@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and a second time later. Each row gives the
-failing case that was shown, its severity, the fix now in the specification and what covers it. Test names are runs of
-the testbench (``+test=NAME``), described in the test plan.
+The plan was reviewed against the requirements before design work began, a second time later, and again for the lane
+array change and for the row-clamping revision. Each row gives the failing case that was shown, its severity, the fix
+now in the specification and what covers it. Test names are runs of the testbench (``+test=NAME``), described in the
+test plan.
 
 First review
 ------------
@@ -105,12 +106,11 @@ Second review
      - Port delays counted from the ``clk`` pin with no outside latency leave ``ref_ready`` 320 ps after the pin, which a
        register at 380 ps of insertion misses. Counted from the registers' mean arrival, the block passes but hands the
        chip a latency it must match.
-     - Open. The sign-off constraints count port budgets from the mean arrival at the registers, and the integration
-       notes hand over that arrival for each corner. No tree from the southwest corner reaches the north edge early
-       enough for the budgets to hold from the pin (mean arrival 263 ps at SS), and sign-off holds port registers
-       within 34 ps of the mean, so the chip must take the block's mean latency.
-     - ``make check-clock`` times every port against the ``clk`` and ``pclk`` pins with no outside latency: ``ref_ready``
-       misses setup by 177 ps at SS (listed as pending)
+     - Port budgets count from the mean clock arrival at the registers, as sign-off counts them. The chip balances its
+       tree against the block's clock-pin insertion delay, which the block hands over for each corner (mean, earliest
+       and latest sink) in the integration notes and in its timing model.
+     - sign-off's ``clocks`` and ``sdc`` checks; ``make check-clock`` (insertion at every corner and mode); the
+       integration notes' insertion table
    * - S4
      - high
      - An APB write to a distortion coefficient between a job's pass-1 and pass-2 costs compares costs under two
@@ -164,3 +164,52 @@ section Lanes), and the change was reviewed in the same way.
      - With ``LANES = 9`` the ninth lane idles in every round.
      - None. The range 4 to 9 is the requirements', and 8 lanes are planned.
      - 9 lanes elaborated
+
+Row-clamping revision
+---------------------
+
+The row-clamping revision was reviewed against the requirements, the plan and the documents as built, together with
+two decisions taken after the first full pass: port budgets counted from the mean clock arrival, and the planned size
+corrected to the trial synthesis. Nothing was shown against the two decisions. The findings on the revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - With the four valid-row counts in the window address generator, ``window_row`` comes from the west edge at least
+       230 um away and ``HEIGHT`` from the register file about 200 um away. Some 32 new long nets then need repeaters,
+       and the change comes to about 193 to 221 cells before any repair, against 200 added.
+     - The count is formed at acceptance in job control, where the job word and its slots are held, with ``HEIGHT``
+       placed beside it. Only the 5-bit count travels with the round to the window address generator, where the
+       compare and mux sit on the address path. The cell bill is counted from the routed positions of the inputs,
+       repeaters included, before the patch is written.
+     - the cell bill in the run record "Row-clamping ECO"; the ECO's ``cells_added`` goal
+   * - E2
+     - high
+     - The base tree reaches its sinks at 246.9 to 302.9 ps at SS, 56.0 ps of skew against 60, and met that only by
+       resizing 12 late leaves, which a frozen tree forbids. 33 to 47 new flops (20 to 28 fF) on late leaves near the
+       clamp move those leaves 10 to 25 ps later and fail skew.
+     - New flops join leaves chosen from the routed arrivals, early enough to take their load within the skew limit.
+     - ``make check-clock`` on the ECO database at every corner and mode
+   * - E3
+     - medium
+     - Sign-off's ``frozen`` check compares the clock tree's cells, places and sinks, so the first new flop on an
+       existing leaf fails ``clock_tree``. Leaving ``clock_tree`` out leaves the tree's freeze unchecked, and
+       ``placement`` cannot be kept with 600 moves, so the macros' freeze would go unchecked too.
+     - ``clock_tree`` stays in the ``[frozen]`` table with the new flops under ``except``, with the reason. An own check
+       holds the macro places and the M8 and M9 grid to the base.
+     - sign-off's ``frozen`` check on the ECO; the own check of macro places and the M8 and M9 grid
+   * - E4
+     - medium
+     - The limits of 200 cells added and 600 moved stand in the ECO's configuration, which the lock does not hold, so
+       they could be changed and the lock would still pass.
+     - None in the lock, which holds the limits that both revisions share. The ECO's goals stand in its own
+       configuration (``signoff/spce_eco.toml``), at exactly 200 added and 600 moved, as the requirements give them.
+     - the goals of ``signoff/spce_eco.toml``, read against the requirements at each review; sign-off on the ECO

@@ -213,7 +213,7 @@ The M2 rails reach the M5 straps through stacked vias. The macros' supply pins a
 whole width, so a macro's current runs along a bar to the nearest V4 cut at about 5 ohm a micron. Each macro therefore
 has M5 straps of its own at a quarter of the core's pitch, which keeps every point of a bar within 0.7 um of a cut. The
 first grid, with the core's straps alone over the macros and M7 to M9 at 21.6 um, dropped 6.7% at the lambda macro on
-the east edge, 16 um from the last VDD strap on M9, and 4.7% at the window banks (``runs/power_grid.rst``). Two via arrays are spread
+the east edge, 16 um from the last VDD strap on M9, and 4.7% at the window banks (the run record "Power grid: static IR drop"). Two via arrays are spread
 for the deck: V6 between M6 and M7 at a cut pitch of 78 nm (V6 needs 45 nm of spacing) and V8 between M8 and M9 at
 114 nm. VDD and VSS straps on M8 and M9 stand 1.2 um apart, since wires as long as the core need 1 um. The platform
 gives M8 and M9 no resistance, so the flow sets them to 8.4 and 8.9 mohm a square for its own estimates.

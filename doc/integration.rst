@@ -35,42 +35,83 @@ ports with its own cells.
 Clocks
 ------
 
-``clk`` enters at the southwest corner and ``pclk`` beside it on the south edge. The block's own tree reaches the
-registers at these arrivals (run F, nominal delay, ``scripts/check_clock.tcl``):
+``clk`` enters at the southwest corner and ``pclk`` beside it on the south edge. The port budgets below count from
+the mean clock arrival at the block's registers, as sign-off counts them, and not from the clock pins. The chip balances
+its own tree against the block's clock-pin insertion delay, taking the mean below as the latency of the block's clock
+pin, so that its registers on each interface are clocked at the block's mean arrival. The earliest and latest sinks
+bound what the chip sees inside the block. These are the figures to balance against (run F, ``make check-clock``,
+one corner a session, nominal delay, rising edge):
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - mode
      - corner
-     - earliest (ps)
+     - earliest sink (ps)
      - mean (ps)
-     - latest (ps)
+     - latest sink (ps)
+     - skew (ps)
    * - ``clk``
+     - ``func``
      - SS
      - 246.9
      - 263.3
      - 302.9
+     - 56.0
    * - ``clk``
+     - ``func``
      - FF
      - 162.6
      - 178.0
      - 214.4
+     - 51.8
+   * - ``clk``
+     - ``shift``
+     - SS
+     - 246.9
+     - 263.3
+     - 302.9
+     - 56.0
+   * - ``clk``
+     - ``shift``
+     - FF
+     - 162.6
+     - 178.0
+     - 214.4
+     - 51.8
    * - ``pclk``
+     - ``func``
      - SS
      - 92.1
      - 94.0
      - 94.4
+     - 2.4
    * - ``pclk``
+     - ``func``
      - FF
      - 61.1
      - 62.7
      - 63.4
+     - 2.2
+   * - ``pclk``
+     - ``shift``
+     - SS
+     - 92.1
+     - 94.0
+     - 94.4
+     - 2.4
+   * - ``pclk``
+     - ``shift``
+     - FF
+     - 61.1
+     - 62.7
+     - 63.4
+     - 2.2
 
-The port budgets of the specification count from the mean arrival. The chip must therefore balance its own registers
-on each interface against that mean, as a source latency of the block's clock pin, and not against the pin itself.
-Counted from the pin with no latency, ``ref_ready`` misses its 340 ps budget by about 177 ps at SS and the inputs miss
-hold by up to 188 ps (design review S3).
+The two modes give the same tree, since the clock gates pass the clock in both. ``make check-clock`` also prints, for
+information, the worst port slack counted from the pins with no outside latency. A chip that balanced against the pin
+rather than the mean would see those misses, which are of the order of the insertion delay.
 
 Ports
 -----
@@ -109,6 +150,87 @@ Ports
 
 The inputs are modelled as driven by a BUFx2 (clocks by a BUFx4) and the outputs as loaded with 4 fF. ``rst_n`` and
 ``presetn`` are asynchronous and may arrive at any time, since each enters a two-flop synchronizer.
+
+Timing model
+------------
+
+The Liberty models count every arc from the clock pin, with the block's tree inside. The ``clk`` and ``pclk`` pins
+carry the tree as minimum and maximum clock tree path arcs, so the chip's tree builder sees each pin as a sink with that
+latency. At SS the setup arcs of the ``clk`` inputs are −101 to +24 ps, their hold arcs 89 to 183 ps and the
+clock-to-output arcs 410 to 523 ps, because all of them contain the tree. A chip that clocks the block's pin one mean
+insertion ahead of its own interface registers therefore gets the block's budgets back.
+
+We compared the SS model of run F with sign-off (the run record "Hand-off views: port budgets against the clock pin"). For one input and one output of each
+interface, the table gives the slack that the model implies when the constraints' port delay is counted from the pin,
+and sign-off's slack, which counts it from the mean arrival. APB is shown with ``apb_psel`` in setup and
+``apb_pwdata[0]`` in hold, where sign-off reports each.
+
+.. list-table:: Port slack at SS (ps)
+   :header-rows: 1
+
+   * - port
+     - setup, model from the pin
+     - setup, sign-off
+     - hold, model from the pin
+     - hold, sign-off
+   * - ``job_valid``
+     - 402.6
+     - 125.6
+     - −127.9
+     - 105.6
+   * - ``job_ready``
+     - −135.1
+     - 107.7
+     - 477.9
+     - 222.3
+   * - ``ref_valid``
+     - 302.8
+     - 25.9
+     - −153.0
+     - 82.9
+   * - ``ref_ready``
+     - −146.7
+     - 102.7
+     - 414.6
+     - 160.6
+   * - ``src_valid``
+     - 352.6
+     - 76.7
+     - −176.8
+     - 60.1
+   * - ``src_ready``
+     - −140.9
+     - 105.1
+     - 443.0
+     - 189.8
+   * - ``res_ready``
+     - 384.3
+     - 70.9
+     - −210.6
+     - 53.7
+   * - ``res_valid``
+     - −71.5
+     - 155.8
+     - 417.1
+     - 176.9
+   * - ``apb_psel``, ``apb_pwdata[0]``
+     - 4291.8
+     - 4208.0
+     - −8.0
+     - 69.4
+   * - ``apb_pready``
+     - 4404.8
+     - 4483.3
+     - 241.5
+     - 148.5
+
+The two differ by the clock arrival of sign-off's reference register, which its paths take late in setup and early in
+hold (about 280 and 238 ps for ``clk``, around a mean of 259 ps on sign-off's own extraction). With that taken out, the inputs agree within 10 ps,
+apart from ``apb_psel`` (the model 17 ps pessimistic) and ``res_ready`` (34 ps optimistic in setup, where sign-off's
+worst end is the enable of the result clock gate, and 27 ps pessimistic in hold). The model's clock-to-output arcs are
+optimistic. They give the outputs 22 to 37 ps more setup slack than sign-off does (52 ps on ``res_valid``) and up to
+18 ps more hold slack. The chip should time the block's outputs with that margin, or from the netlist and parasitics
+of the views.
 
 Scan
 ----

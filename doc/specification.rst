@@ -21,6 +21,19 @@ second for each engine, which is 47.3 cycles a job at 1.47 GHz, so 8 lanes leave
 The lane count is the parameter ``LANES``, from 4 to 9. A pass needs ``ROUNDS = ceil(8 / LANES)`` rounds, so 4 to 7 lanes
 take 64 cycles a job, which misses 8K60, and a ninth lane idles. ``LANES = 8`` is the planned value.
 
+Size
+----
+
+The requirements estimate the block at about 82,000 placed instances with 8 lanes and 54,000 with 4. Trial synthesis
+gave 116,786 cells at 8 lanes and 93,279 at 4 (the run record "Synthesis with shared horizontal banks"). The banks, the cost unit and the
+control do not scale with the lanes, so 4 lanes save only 23,500 cells, and they miss both 8K60 and the 64-cycle bound
+on pass 1 (section Scheduling). The lane count therefore stays at 8, and the planned size is corrected to the trial
+synthesis at 8 lanes, about 117,000 cells. Run F, the layout of the RTL freeze, has 116,911 synthesized cells and
+132,575 placed cells in its sign-off run (the run record "Sign-off: run F, the first SIGNOFF PASS"), the difference being the cells that the layout
+adds. That whole sign-off run took 1 h 20 min and at most 19.8 GB, so it fits the build machine although the block is
+above the 110,000 synthesized cells up to which the requirements expect it to. The cell bar of the sign-off limits
+stays at 164,000.
+
 Scheduling
 ----------
 
@@ -266,6 +279,13 @@ Clocks, resets and modes
 
 Both clocks exist in both modes, each from its own port, and nothing muxes clocks. OCV is 5% early and late on cells and
 nets, and 10% on the macros, which have a typical view only.
+
+The port budgets, which the integration notes list, count from the mean clock arrival at the block's registers, as
+sign-off counts them, and not from the ``clk`` or ``pclk`` pin. The chip balances its own tree against the block's
+clock-pin insertion delay, so that its registers on each interface are clocked at the block's mean arrival. The block
+hands over that insertion delay for each corner, as the mean, the earliest and the latest sink, in the integration
+notes and in its timing model. Counted from the clock pin with no outside latency, every input with a zero minimum
+delay would need a hold delay as long as the tree (about 260 ps at SS), which no integrator asks of a block.
 
 Every flop has a synchronous reset or none, because no scan flop of the kit has an asynchronous one. Each reset port goes
 through a two-flop ``spce_reset_sync`` in its own domain. Datapath registers have no reset, and every valid bit and state
