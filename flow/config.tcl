@@ -63,10 +63,22 @@ set clock_layers M5-M7
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+# At an offset of 0.8 um the 25 pairs of M7 and M9 straps span the core from edge to edge, so the last M9 pair
+# stands over the lambda macro on the east edge.
+set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 0.8}
 set strap_m8 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.2 pitch 10.8 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.2 pitch 10.8 offset 0.8}
 set strap_macro_m5 {width 0.12 spacing 0.072 pitch 1.35 offset 0.3}
+
+# The lambda macro draws the same 6.6 mW as every other macro at the workload, on 62 um2, six times the density of a
+# window macro, so it gets straps up to M8 of its own.
+set strap_lambda_m6 {width 0.288 spacing 0.096 pitch 1.35 offset 0.3}
+set strap_lambda_m7 {width 0.544 spacing 0.128 pitch 2.7 offset 0.3}
+set strap_lambda_m8 {width 1.6 spacing 1.2 pitch 5.6 offset 0.3}
+
+# The macro grids stop the core straps 1.5 um from a macro, inside the 2 um of cut rows, so that the rail of the
+# last row beside a macro still crosses them.
+set grid_halo 1.5
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

@@ -28,10 +28,33 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros
+# Lambda macro
+set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+set lambda_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x21"} {
+    lappend lambda_macros [$inst getName]
+  }
+}
+define_pdn_grid -name lambda -voltage_domains CORE -macro -instances $lambda_macros -halo $halo
+add_pdn_stripe -grid lambda -layer M5 -width [dict get $strap_macro_m5 width] \
+  -spacing [dict get $strap_macro_m5 spacing] -pitch [dict get $strap_macro_m5 pitch] \
+  -offset [dict get $strap_macro_m5 offset]
+foreach layer {M6 M7 M8} {
+  set strap [set strap_lambda_[string tolower $layer]]
+  add_pdn_stripe -grid lambda -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid lambda -layers {M4 M5}
+add_pdn_connect -grid lambda -layers {M5 M6}
+add_pdn_connect -grid lambda -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lambda -layers {M7 M8}
+add_pdn_connect -grid lambda -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Other macros
 # The macro supply pins are thin M4 bars across the whole macro, so a macro's current runs along them to the nearest
 # V4 cut. Its own M5 straps, four times as dense as the core's, keep that run under a micron.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $halo
 add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_macro_m5 width] \
   -spacing [dict get $strap_macro_m5 spacing] -pitch [dict get $strap_macro_m5 pitch] \
   -offset [dict get $strap_macro_m5 offset]
