@@ -21,6 +21,27 @@ foreach inst [$block getInsts] {
       -buffer_name clkbuf_macro -net_name clknet_macro
   }
 }
+
+# Clock gates at their registers
+# Global placement leaves a gate near its enable logic, and the subtree behind it then starts off centre. The line
+# gate of the reference buffer sat 50 um east of its 480 registers, and its subtree spread over 38 ps. Each gate
+# goes to the median of its registers.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
 detailed_placement
 
 # Tree from the clock port at the southwest corner
