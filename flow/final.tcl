@@ -1,7 +1,13 @@
 # Final views: database, DEF, netlists, timing on extracted wires and the merged GDS
-set stage final
-set previous_stage close
+# The row-clamping revision sets its own stage names and constraints before it sources this file.
+if {![info exists stage]} {
+  set stage final
+  set previous_stage close
+}
 source [file join [file dirname [info script]] setup.tcl]
+if {[info exists revision_sdc]} {
+  read_sdc $revision_sdc
+}
 
 set out_dir [file join $build_dir $stage]
 

@@ -171,6 +171,11 @@ set address_box [list [expr {$middle_x - 30.0}] [expr {$row_y0 - 24.0}] [expr {$
 set clamp_box [list [expr {$middle_x - 10.0}] [expr {$row_y0 - 14.0}] [expr {$middle_x + 10.0}] [expr {$row_y0 - $macro_halo}]]
 create_blockage -region $clamp_box -soft
 
+# The router keeps M2 clear over the room as well. A change made after routing can then put its cells on free sites
+# there, since the legaliser of a routed layout takes no site under another net's wire.
+set tech [ord::get_db_tech]
+odb::dbObstruction_create $block [$tech findLayer M2] {*}[lmap value $clamp_box {expr {round($value * $dbu)}}]
+
 # Keeps the registers of some units in a box; their logic follows them at placement
 proc keep_in_region {name box patterns} {
   global block dbu
