@@ -1,0 +1,267 @@
+diff -ruN base/rtl/spce.sv src/rtl/spce.sv
+--- base/rtl/spce.sv	2026-12-25 21:25:06.038742263 +0000
++++ src/rtl/spce.sv	2026-12-25 21:54:42.798119421 +0000
+@@ -81,6 +81,7 @@
+   logic [2:0]         rnd_block_x;
+   logic [2:0]         rnd_block_y;
+   logic               rnd_src_free;
++  logic [3:0]         rnd_last_row;
+ 
+   // Job control links
+   logic        job_enable;
+@@ -101,6 +102,7 @@
+   logic [5:0]  job_qp;
+   logic [11:0] winner_fx;
+   logic [11:0] winner_fy;
++  logic [12:0] height;
+ 
+   spce_job_ctrl #(
+     .LANES (LANES)
+@@ -111,6 +113,7 @@
+     .job_data     (job_data),
+     .job_ready    (job_ready),
+     .job_enable   (job_enable),
++    .height       (height),
+     .busy         (busy),
+     .result_done  (result_done),
+     .win_ready    (win_ready),
+@@ -145,7 +148,8 @@
+     .rnd_src_half (rnd_src_half),
+     .rnd_block_x  (rnd_block_x),
+     .rnd_block_y  (rnd_block_y),
+-    .rnd_src_free (rnd_src_free)
++    .rnd_src_free (rnd_src_free),
++    .rnd_last_row (rnd_last_row)
+   );
+ 
+   // Window loader
+@@ -168,6 +172,7 @@
+     .rnd_win_half (rnd_win_half),
+     .rnd_win_slot (rnd_win_slot),
+     .rnd_win_free (rnd_win_free),
++    .rnd_last_row (rnd_last_row),
+     .line_read    (line_read),
+     .line_half    (line_half),
+     .line_addr    (line_addr),
+@@ -436,7 +441,8 @@
+     .k_sse           (k_sse),
+     .k_ssim          (k_ssim),
+     .c1              (c1),
+-    .c2              (c2)
++    .c2              (c2),
++    .height          (height)
+   );
+ 
+ endmodule
+diff -ruN base/rtl/spce_job_ctrl.sv src/rtl/spce_job_ctrl.sv
+--- base/rtl/spce_job_ctrl.sv	2026-12-25 21:25:06.039124340 +0000
++++ src/rtl/spce_job_ctrl.sv	2026-12-25 22:30:12.680863998 +0000
+@@ -16,6 +16,7 @@
+ 
+   // Register file
+   input  logic                 job_enable,
++  input  logic [12:0]          height,
+   output logic                 busy,
+ 
+   // Result credits
+@@ -64,7 +65,10 @@
+   output logic                 rnd_src_half,
+   output logic [2:0]           rnd_block_x,
+   output logic [2:0]           rnd_block_y,
+-  output logic                 rnd_src_free
++  output logic                 rnd_src_free,
++
++  // Last window row inside the picture, for the round's slot
++  output logic [3:0]           rnd_last_row
+ );
+ 
+   localparam int ROUNDS = (8 + LANES - 1) / LANES;
+@@ -88,7 +92,8 @@
+ 
+   // Waiting job
+   // The port data is copied while no job is held. valid/ready keeps it stable until the transfer, so the copy can be
+-  // used to decide job_ready without putting the port on a long path. The window row in bits 63:50 is not used.
++  // used to decide job_ready without putting the port on a long path. The window row in bits 63:50 is read at the
++  // transfer itself.
+   logic        hold_valid;
+   logic [49:0] hold;
+   logic        accept_q;
+@@ -123,6 +128,24 @@
+   assign job_src_half = hold_src_half;
+   assign job_last = hold_last;
+ 
++  // Last valid window row, height - 1 - window_row limited to 0..15; height 0 clamps nothing
++  // It is formed from the port in the cycle of the transfer, which comes at the earliest two cycles after job_valid
++  // rose, so the word has stood on the port for two cycles already. The constraints give the path three cycles.
++  wire signed [13:0] window_row = job_data[63:50];
++  logic signed [14:0] rows_left;
++  logic        [3:0]  last_row;
++
++  always_comb begin
++    rows_left = $signed({2'b00, height}) - 15'sd1 - 15'(window_row);
++    if (height == 13'd0 || rows_left > 15'sd15) begin
++      last_row = 4'd15;
++    end else if (rows_left < 15'sd0) begin
++      last_row = 4'd0;
++    end else begin
++      last_row = rows_left[3:0];
++    end
++  end
++
+   // Ready is low throughout the core reset, also in the cycle before the registers clear
+   assign job_ready = accept_q & ~rst;
+ 
+@@ -250,6 +273,27 @@
+     end
+   end
+ 
++  // Last valid row of each slot
++  // It is stored in the cycle of the transfer, a cycle after the slot's other fields, into the slot of the round that
++  // starts then. That round reads it from its second step on, and a slot's store changes only at the start of a
++  // round of that slot.
++  logic [3:0] store_last_row [4];
++
++  always_ff @(posedge clk) begin
++    if (accept_q) begin
++      store_last_row[rnd_slot] <= last_row;
++    end
++  end
++
++  assign rnd_last_row = store_last_row[rnd_slot];
++
++  // rnd_slot changes only into a round start, so the window counters read the slot's last row a cycle later.
++  assert property (@(posedge clk) disable iff (rst) $changed(rnd_slot) |-> rnd_start);
++
++  // The last-row path has three cycles, since the window row and HEIGHT hold still in the two cycles before a transfer.
++  assert property (@(posedge clk) disable iff (rst)
++    accept_q |-> $stable(job_data[63:50]) && $past($stable(job_data[63:50])) && $stable(height) && $past($stable(height)));
++
+   // Round bundle
+   wire next_valid = accept_next || (next_round && !next_takes_job && occupied[next_slot]);
+   wire next_last = next_index == 2'(ROUNDS - 1);
+diff -ruN base/rtl/spce_regs.sv src/rtl/spce_regs.sv
+--- base/rtl/spce_regs.sv	2026-12-25 21:25:06.039303065 +0000
++++ src/rtl/spce_regs.sv	2026-12-25 21:54:42.789778478 +0000
+@@ -35,7 +35,10 @@
+   output logic [7:0]  k_sse,
+   output logic [15:0] k_ssim,
+   output logic [19:0] c1,
+-  output logic [23:0] c2
++  output logic [23:0] c2,
++
++  // Picture height for the row clamp, 0 for none
++  output logic [12:0] height
+ );
+ 
+   localparam logic [31:0] IDENTITY = 32'h53504345;
+@@ -72,6 +75,7 @@
+   logic [19:0] c1_q;
+   logic [23:0] c2_q;
+   logic [31:0] results_q;
++  logic [12:0] height_q;
+ 
+   wire is_table = addr_q[9:6] == 4'b0100;
+   wire table_go = pending && is_table && !lambda_read;
+@@ -101,11 +105,14 @@
+       10'd5: reg_rdata = {16'd0, k_ssim_q};
+       10'd6: reg_rdata = {12'd0, c1_q};
+       10'd7: reg_rdata = {8'd0, c2_q};
++      10'd8: reg_rdata = {19'd0, height_q};
+       default: reg_error = 1'b1;
+     endcase
+   end
+ 
+-  wire reg_write = reg_go && write_q && !reg_error;
++  // The settings registers lie at words 1 to 7 and HEIGHT at word 8
++  wire reg_write = reg_go && write_q && !reg_error && addr_q[9:3] == 7'd0;
++  wire height_write = reg_go && write_q && addr_q == 10'd8;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -129,6 +136,16 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
++      height_q <= 13'd0;
++    end else if (height_write) begin
++      height_q <= wdata_q[12:0];
++    end
++  end
++
++  assign height = height_q;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
+       results_q <= 32'd0;
+     end else if (result_done) begin
+       results_q <= results_q + 32'd1;
+diff -ruN base/rtl/spce_window_addr.sv src/rtl/spce_window_addr.sv
+--- base/rtl/spce_window_addr.sv	2026-12-25 21:25:06.039615631 +0000
++++ src/rtl/spce_window_addr.sv	2026-12-25 22:24:36.755845532 +0000
+@@ -1,7 +1,8 @@
+ // Window line addresses and row select for each round.
+ // Line k of the round's window is read at step 3k (steps 0 to 15 after the round start), and two steps later the row
+ // select passes its rows to the broadcast register, one a step. The row select runs two steps behind the reads, so it
+-// overlaps the next round's first reads.
++// overlaps the next round's first reads. Window row s is read at step s up to the round's last valid row, where the
++// line and row counters stop, so every later row is read as that one. The last valid row is read from step 1 on.
+ module spce_window_addr (
+   input  logic       clk,
+   input  logic       rst,
+@@ -12,6 +13,7 @@
+   input  logic       rnd_win_half,
+   input  logic [3:0] rnd_win_slot,
+   input  logic       rnd_win_free,
++  input  logic [3:0] rnd_last_row,
+ 
+   // Line reads
+   output logic       line_read,
+@@ -43,6 +45,22 @@
+     end
+   end
+ 
++  // Last valid row
++  // From step 1 on the step register holds the row being read, so the counters stop in the step that reaches the
++  // last valid row and stay stopped for the rest of the round. A round whose last row is 0 stops at step 1, and its
++  // row select gives row 0 in place of row 1.
++  logic stopped;
++  wire  first_only = rnd_last_row == 4'd0;
++  wire  at_last = step == rnd_last_row;
++
++  always_ff @(posedge clk) begin
++    if (rst || rnd_start) begin
++      stopped <= 1'b0;
++    end else if (at_last || first_only) begin
++      stopped <= 1'b1;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst || rnd_start) begin
+       step <= 4'd1;
+@@ -50,10 +68,12 @@
+       row_in_line <= 2'd1;
+     end else begin
+       step <= step + 4'd1;
+-      row_in_line <= row_in_line + 2'd1;
+-      if (row_in_line == 2'd2) begin
+-        row_in_line <= 2'd0;
+-        line <= line + 3'd1;
++      if (!stopped && !at_last && !first_only) begin
++        row_in_line <= row_in_line + 2'd1;
++        if (row_in_line == 2'd2) begin
++          row_in_line <= 2'd0;
++          line <= line + 3'd1;
++        end
+       end
+     end
+   end
+@@ -82,7 +102,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    select_delay[0] <= read_row;
++    select_delay[0] <= first_only ? 2'd0 : read_row;
+     select_delay[1] <= select_delay[0];
+   end
+ 
