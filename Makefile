@@ -11,7 +11,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE
+.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
+	eco-source eco-synth check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -84,17 +85,52 @@ LAST_STAGE := $(lastword $(FLOW_STAGES))
 layout: $(if $(LAST_STAGE),$(call stage_db,$(LAST_STAGE)))
 	@echo "layout stages: $(or $(FLOW_STAGES),none yet)"
 
-# ECO
-# The eco stage runs the edit script that ECO_EDIT names on the routed database (make eco ECO_EDIT=FILE), and
-# writes $(BUILD)/eco. It is not one of the flow's stages.
-ECO_EDIT ?=
-inputs_eco += $(ECO_EDIT)
-ifneq ($(filter eco $(call stage_db,eco),$(MAKECMDGOALS)),)
-ifeq ($(ECO_EDIT),)
-$(error eco: ECO_EDIT must name the edit script)
-endif
-endif
-$(eval $(call layout_stage,eco))
+# Row-clamping revision
+# The change is made on a copy of the frozen sources: the patches of eco/ are applied to rtl/, tb/, model/ and
+# tests/ in $(ECO_SOURCE), and the patched generator writes the revision's cases there. Its layout stages run on the
+# base's closed database: eco makes the change by the edit script that ECO_EDIT names, eco_repair sizes cells on the
+# paths that it slowed, and eco_final writes the revision's views.
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_CASES := clamp
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+FROZEN_SOURCES = $(shell find rtl tb model tests -type f | sort)
+
+$(ECO_BUILD)/source.sha256: FORCE
+	$(call stamp,$@,$(FROZEN_SOURCES) $(ECO_PATCHES),cases $(ECO_CASES))
+
+$(ECO_SOURCE)/rtl/spce.sv: $(ECO_BUILD)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && python3 model/gen_cases.py $(ECO_CASES) > gen_cases.log
+
+eco-source: $(ECO_SOURCE)/rtl/spce.sv
+
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/rtl/spce.sv FORCE
+	$(call stamp,$@,$(ECO_RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),lanes $(LANES))
+
+$(ECO_SYNTH_NETLIST): private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+	@grep -E '^(cells|registers|area|worst slack) ' $(ECO_SYNTH_DIR)/results.txt
+
+ECO_EDIT ?= eco/row_clamp.tcl
+previous_eco_repair := eco
+previous_eco_final := eco_repair
+inputs_eco += $(ECO_EDIT) eco/row_clamp.sdc
+inputs_eco_repair := flow/incremental.tcl eco/row_clamp.sdc
+inputs_eco_final := flow/final.tcl flow/merge_gds.py eco/row_clamp.sdc
+$(foreach stage,eco eco_repair eco_final,$(eval $(call layout_stage,$(stage))))
 
 # Layout checks
 # check-floorplan holds the placed database to the floorplan and scan targets, and must fail on the faults of its
@@ -134,7 +170,7 @@ CLOCK_CHECK := scripts/check_clock.tcl
 CLOCK_FAULTS := tests/cases/clock_bad.tcl
 CLOCK_VIEWS := func/slow func/fast shift/slow shift/fast
 
-check-clock: $(call stage_db,final)
+define clock_check
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; for view in $(CLOCK_VIEWS); do \
 	  mode=$${view%/*}; corner=$${view#*/}; \
@@ -143,6 +179,28 @@ check-clock: $(call stage_db,final)
 	done; test $$failed -eq 0
 	@status=0; $(call run_layout_check,$(CLOCK_CHECK),$<,$(CLOCK_FAULTS),$(CHECK_DIR)/clock_bad.log,CHECK_MODE=func CHECK_CORNER=slow) \
 	  || status=$$?; $(call expect_failure,check_clock,$(CHECK_DIR)/clock_bad.log)
+endef
+
+check-clock: $(call stage_db,final)
+	$(clock_check)
+
+# The revision's checks write beside the base's, in folders of their own.
+check-clock-eco: private CHECK_DIR := $(BUILD)/checks_eco
+check-clock-eco: $(call stage_db,eco_final)
+	$(clock_check)
+
+# check-eco holds the revision's layout to the base where the change may not touch it: macros, the M8 and M9 grid
+# and the clock tree, and puts each new register on a leaf and in a chain of the base. It must fail on its bad case.
+ECO_CHECK := scripts/check_eco.tcl
+ECO_FAULTS := tests/cases/eco_bad.tcl
+
+check-eco: private CHECK_DIR := $(BUILD)/checks_eco
+check-eco: $(call stage_db,eco_final) $(call stage_db,final)
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_layout_check,$(ECO_CHECK),$(call stage_db,final),,$(CHECK_DIR)/base_facts.log,CHECK_FACTS_OUT=$(CHECK_DIR)/base_facts.tcl)
+	@$(call run_layout_check,$(ECO_CHECK),$<,,$(CHECK_DIR)/eco.log,CHECK_BASE_FACTS=$(CHECK_DIR)/base_facts.tcl)
+	@status=0; $(call run_layout_check,$(ECO_CHECK),$<,$(ECO_FAULTS),$(CHECK_DIR)/eco_bad.log,CHECK_BASE_FACTS=$(CHECK_DIR)/base_facts.tcl) \
+	  || status=$$?; $(call expect_failure,check_eco,$(CHECK_DIR)/eco_bad.log)
 
 # Scan shift and reset simulations
 # scan-sim traces the chains of the final netlist and shifts a pattern through all of them. reset-sim resets the
@@ -182,7 +240,12 @@ endef
 
 # The bad copies swap the SI nets of one register in chain 2 and one in chain 9, or leave one SI of chain 5 open.
 # The swap must fail in the tracer and, shifted with the good netlist's chains, in the bench.
-scan-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+scan-sim-eco reset-sim-eco: private SCAN_DIR := $(BUILD)/scan_eco
+scan-sim-eco reset-sim-eco: private SCAN_NETLIST := $(BUILD)/eco_final/$(DESIGN).v
+scan-sim-eco: private SCAN_CHAINS := $(BUILD)/scan_eco/chains.hex
+reset-sim-eco: private RTL_FILES := $(ECO_RTL_FILES)
+
+define scan_sim
 	@test -n "$(KIT_CELL_MODELS)" || { echo "scan-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)/bad
 	@$(call trace_chains,$(SCAN_NETLIST),$(SCAN_DIR)/chains.log,$(SCAN_CHAINS))
@@ -195,9 +258,16 @@ scan-sim: $(call stage_db,final) $(VT_CELL_MODELS)
 	done
 	@status=0; $(call run_scan_sim,$(SCAN_DIR)/bad/swap.v,$(SCAN_CHAINS),$(SCAN_DIR)/bad/shift_swap.log) \
 	  || status=$$?; $(call expect_failure,scan_shift,$(SCAN_DIR)/bad/shift_swap.log)
+endef
+
+scan-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+	$(scan_sim)
+
+scan-sim-eco: $(call stage_db,eco_final) $(VT_CELL_MODELS)
+	$(scan_sim)
 
 # The bad copy takes the reset from the register behind apb_pslverr.
-reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+define reset_sim
 	@test -n "$(KIT_CELL_MODELS)" || { echo "reset-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)/bad
 	@$(call run_reset_sim,$(SCAN_NETLIST),$(SCAN_NETLIST) $(addprefix -v ,$(SIM_NETLIST_MODELS)),$(SCAN_DIR)/reset_netlist.log)
@@ -205,23 +275,48 @@ reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
 	@python3 $(RESET_FAULTS) $(SCAN_NETLIST) --models $(NETLIST_PINS) --out $(SCAN_DIR)/bad/reset.v
 	@status=0; $(call run_reset_sim,$(SCAN_DIR)/bad/reset.v,$(SCAN_DIR)/bad/reset.v $(addprefix -v ,$(SIM_NETLIST_MODELS)),$(SCAN_DIR)/bad/reset.log) \
 	  || status=$$?; $(call expect_failure,reset_xsim,$(SCAN_DIR)/bad/reset.log)
+endef
+
+reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+	$(reset_sim)
+
+reset-sim-eco: $(call stage_db,eco_final) $(VT_CELL_MODELS) $(ECO_SOURCE)/rtl/spce.sv
+	$(reset_sim)
 
 # Hand-off views
 # The Liberty model of each corner comes from a session of its own, and the constraints of each mode as the timer
 # reads them. GDS, netlist and parasitics are the final stage's.
 VIEW_DIR := $(BUILD)/views
 
+VIEW_DIR_ECO := $(BUILD)/views_eco
+VIEW_INPUTS := flow/views.tcl flow/libraries.tcl flow/config.tcl constraints/spce_func.sdc constraints/spce_shift.sdc
+
+# $(call write_views,REVISION,STAGE,FOLDER): a session for each mode and corner, then the stage's GDS, netlist and SPEF
+define write_views
+	$(call run_layout_script,flow/views.tcl,$3/func_slow.log,VIEW_REVISION=$1 VIEW_MODE=func VIEW_CORNER=slow)
+	$(call run_layout_script,flow/views.tcl,$3/func_fast.log,VIEW_REVISION=$1 VIEW_MODE=func VIEW_CORNER=fast)
+	$(call run_layout_script,flow/views.tcl,$3/shift_slow.log,VIEW_REVISION=$1 VIEW_MODE=shift VIEW_CORNER=slow)
+	$(call run_layout_script,flow/views.tcl,$3/shift_fast.log,VIEW_REVISION=$1 VIEW_MODE=shift VIEW_CORNER=fast)
+	cp $(addprefix $(BUILD)/$2/$(DESIGN).,gds v spef) $3/
+endef
+
 $(VIEW_DIR)/inputs.sha256: $(call stage_db,final) FORCE
-	$(call stamp,$@,$(call stage_db,final) flow/views.tcl flow/libraries.tcl flow/config.tcl constraints/spce_func.sdc constraints/spce_shift.sdc,views)
+	$(call stamp,$@,$(call stage_db,final) $(VIEW_INPUTS),views)
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha256
-	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/func_slow.log,VIEW_MODE=func VIEW_CORNER=slow)
-	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/func_fast.log,VIEW_MODE=func VIEW_CORNER=fast)
-	$(call run_layout_script,flow/views.tcl,$(VIEW_DIR)/shift_slow.log,VIEW_MODE=shift VIEW_CORNER=slow)
-	cp $(addprefix $(BUILD)/final/$(DESIGN).,gds v spef) $(VIEW_DIR)/
+	$(call write_views,base,final,$(VIEW_DIR))
 
 views: $(VIEW_DIR)/$(DESIGN).lef
 	@ls $(VIEW_DIR)
+
+$(VIEW_DIR_ECO)/inputs.sha256: $(call stage_db,eco_final) FORCE
+	$(call stamp,$@,$(call stage_db,eco_final) $(VIEW_INPUTS) eco/row_clamp.sdc,views)
+
+$(VIEW_DIR_ECO)/$(DESIGN).lef: $(VIEW_DIR_ECO)/inputs.sha256
+	$(call write_views,eco,eco_final,$(VIEW_DIR_ECO))
+
+views-eco: $(VIEW_DIR_ECO)/$(DESIGN).lef
+	@ls $(VIEW_DIR_ECO)
 
 # Equivalence
 # The flow's last netlist (the synthesized one until a layout stage exists) against the RTL.
@@ -234,7 +329,7 @@ $(EQ_NETLIST): $(call stage_db,$(LAST_STAGE))
 	$(call write_layout_netlist,$<,$@)
 endif
 
-equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
+define equivalence_recipe
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml
 	mkdir -p $(EQ_DIR)/in
 	cp -rl $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
@@ -242,6 +337,25 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(run_reference)
 	$(write_equivalence_job)
 	$(run_equivalence)
+endef
+
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(equivalence_recipe)
+
+# The revision's netlist against its patched RTL. The netlist is the base's with the change added, so the hints are
+# the base synthesis's: they pair the registers that the base netlist merged or re-encoded, and the new registers pair
+# by their RTL names.
+EQ_DIR_ECO := $(BUILD)/equivalence_eco
+
+$(EQ_DIR_ECO)/eco_final.v: $(call stage_db,eco_final)
+	@mkdir -p $(EQ_DIR_ECO)
+	$(call write_layout_netlist,$<,$@)
+
+equivalence-eco: private EQ_DIR := $(EQ_DIR_ECO)
+equivalence-eco: private EQ_NETLIST := $(EQ_DIR_ECO)/eco_final.v
+equivalence-eco: private RTL_FILES := $(ECO_RTL_FILES)
+equivalence-eco: $(EQ_DIR_ECO)/eco_final.v $(SYNTH_NETLIST) $(ECO_SOURCE)/rtl/spce.sv
+	$(equivalence_recipe)
 
 # Sign-off
 # The early check takes the placed layout once the flow places, and the synthesized netlist before that.
@@ -258,19 +372,31 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 
 # The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
 # after a failure, and the target fails if one did.
-SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim equivalence views
+SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim equivalence views \
+	signoff-eco-full check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco
 signoff-full: layout
 	@test "$(LAST_STAGE)" = final || { echo "signoff: the flow has no final stage yet"; exit 1; }
+	$(call run_signoff)
+
+signoff-eco-full: private SIGNOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
+signoff-eco-full: $(call stage_db,eco_final) $(ECO_SYNTH_NETLIST)
 	$(call run_signoff)
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
 
-# Layout picture for the README, reduced to 64 colours
+# Layout pictures for the README, with the cells coloured by unit and reduced to 64 colours
+define draw_layout
+	python3 scripts/layout_image.py $(BUILD)/$1/$(DESIGN).def $(BUILD)/$1/layout.png > $(BUILD)/$1/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/image.log; exit 1; }
+	convert $(BUILD)/$1/layout.png -colors 64 doc/images/$2
+endef
+
 image: $(call stage_db,final)
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/$(DESIGN).def PNG=$(BUILD)/final/layout.png \
-	  openroad -exit -no_init -no_splash scripts/layout_image.tcl > $(BUILD)/final/image.log 2>&1
-	convert $(BUILD)/final/layout.png -colors 64 doc/images/layout.png
+	$(call draw_layout,final,layout.png)
+
+image-eco: $(call stage_db,eco_final)
+	$(call draw_layout,eco_final,layout_eco.png)
 
 # Continuous integration
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,

@@ -1,0 +1,17 @@
+# Repair of what the row-clamping change broke, on its routed database
+# Only sizes and threshold voltages change here, so the repair adds no cell, and the clock tree stays as it is.
+set stage eco_repair
+set previous_stage eco
+set edit {
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  set routed_spef [file join $build_dir $stage routed.spef]
+  write_spef $routed_spef
+  foreach corner [dict keys $corner_libraries] {
+    read_spef -corner $corner $routed_spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  read_sdc [file join $project_dir eco row_clamp.sdc]
+  repair_timing -setup -sequence {size vt_swap} -skip_last_gasp
+}
+source [file join [file dirname [info script]] incremental.tcl]
