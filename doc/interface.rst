@@ -126,7 +126,8 @@ Job word
      - signed picture row of the window's top row
 
 ``window_row`` is equal to the block's picture row plus the vertical integer vector minus 4. The base revision does not
-read it, because the reference cache pads the picture, and it is kept in the word for the row-clamping revision.
+read it, because the reference cache pads the picture. The row-clamping revision reads it to clamp the window's rows at
+the picture's last row (section Row clamping).
 
 Reference window
 ~~~~~~~~~~~~~~~~
@@ -425,6 +426,12 @@ Fields not listed read as zero and ignore writes.
      - 23:0
      - 3857925
      - SSIM constant c2, (0.03·1023)² · 4096
+   * - 0x020
+     - ``HEIGHT``
+     - read, write
+     - 12:0
+     - 0
+     - picture height in lines for row clamping, 0 for none; row-clamping revision only, an error in the base
    * - 0x400 to 0x4FC
      - ``LAMBDA[qp]``
      - read, write
@@ -457,6 +464,21 @@ waits for it and is performed in the next cycle, so neither is lost. A job accep
 its own ``qp`` entry is scored with the old value, and any later job with the new one.
 
 ``CTRL.job_enable`` at 0 holds ``job_ready`` low from the next cycle. Jobs already accepted finish normally.
+
+Row clamping
+~~~~~~~~~~~~
+
+In the row-clamping revision a job whose window crosses the picture's last row has the rows below it replaced. With
+``HEIGHT`` above zero, the job's valid-row count is ``v = HEIGHT − window_row``, limited to the range 1 to 17, and window
+rows ``v`` to 16 are read as row ``v − 1`` by every candidate of the job, in both passes. A window that starts at or below
+the last row has ``v = 1``, and the reference cache sends the last picture row as its row 0. With ``HEIGHT`` at zero the
+window is read as written, and the results equal the base revision's bit for bit.
+
+The count is taken in the cycle of the job's transfer and kept until the job's result, so a job accepted before a write
+to ``HEIGHT`` keeps the old height through both passes. ``HEIGHT`` must be written while no job waits at the job port
+(``job_valid`` low), and the next job is presented once ``apb_pready`` has completed the write; that job and every later
+one use the new height. A job that waits during the write gets an undefined count, and an assertion of the RTL flags it
+in simulation. ``rst_n`` clears ``HEIGHT`` to zero, and ``presetn`` leaves it.
 
 Buffers and flow control
 ------------------------
@@ -514,8 +536,8 @@ synchronized reset, so that they fall at the edge at which the reset takes effec
      - what it keeps
    * - ``rst_n``
      - 3 ``pclk`` periods (30 ns)
-     - every job, window, CTU and result in the block, the result count, ``K_SSE``, ``K_SSIM``, ``C1``, ``C2`` and
-       ``CTRL`` to their reset values, the core side of the APB transfer
+     - every job, window, CTU and result in the block, the result count, ``K_SSE``, ``K_SSIM``, ``C1``, ``C2``,
+       ``CTRL`` and, in the row-clamping revision, ``HEIGHT`` to their reset values, the core side of the APB transfer
      - the lambda table
    * - ``presetn``
      - 2 ``pclk`` periods (20 ns)

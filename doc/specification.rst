@@ -311,15 +311,29 @@ Row-clamping revision
 
 The base revision relies on the reference cache to pad pictures of 1080 lines. The customer's next cache drops that
 padding, so a second revision adds row clamping after netlist freeze, as an ECO on the routed database. A 13-bit
-``HEIGHT`` register (0x020) holds the picture height in lines. At acceptance the window address generator takes the job's
-``window_row`` and keeps a valid-row count ``v = HEIGHT − window_row`` for each of the four slots in flight, limited to
-the range 1 to 17. Window rows from ``v`` onwards are replaced by row ``v − 1``, which changes the line address and the row
-select of those rows. A height of zero leaves the base behaviour.
+``HEIGHT`` register (0x020) holds the picture height in lines, and a height of zero leaves the base behaviour. Each job
+gets a valid-row count ``v = HEIGHT − window_row``, limited to the range 1 to 17, and window rows from ``v`` onwards are
+read as row ``v − 1``. The block reads window rows 0 to 15, so the hardware keeps the last valid row ``L = v − 1``
+saturated at 15.
 
 A window that starts at or below the picture's last row has no row inside the picture. The reference cache then sends the
 last picture row as the window's row 0, and the count of 1 makes every row a copy of it. For example, with a height of
 1080, a block at row 1072 and a vertical integer vector of +20 has ``window_row = 1088`` and a count of 1.
 
-The change needs the height register, four counts, and a compare and mux on the line address and row select, which is
-under 200 cells added and 600 moved. Macros, the clock tree and the power grid stay as they are, and the new flops join
-existing clock leaves and scan chains.
+Job control forms ``L`` from ``job_data[63:50]`` and ``HEIGHT`` in the cycle of the job's transfer and stores it in a
+4-bit register of the job's slot, so only the slot's ``L`` goes to the window address generator. The subtraction is a
+ripple of full adders, too slow for one cycle at the slow corner. It gets three cycles instead: a job is accepted at the
+earliest two cycles after ``job_valid`` rose, and the word stands still on the port until the transfer, so the row has
+been stable for two cycles when the store takes it. ``HEIGHT`` must not change while a job waits at the port (the
+interface document, section Row clamping), and an assertion in job control checks both conditions.
+
+The window address generator reads the slot's ``L`` from step 1 of each round on. Its line and row counters stop in the
+step that reaches row ``L`` and stay stopped for the rest of the round, so every later step reads the same line address
+and row select, and the line read that falls in a stopped round reads the same line again. A round with ``L = 0`` stops
+at step 1 and selects row 0 in place of row 1. The bank address path is unchanged, and the stop logic sits on the
+counters' own inputs. ``rnd_slot`` changes only as a round starts, when the counters load their start values, so its
+path into the counters has two cycles (another assertion in job control).
+
+The change is 182 cells at the ECO stage, within the 200 that the requirements allow, with 30 new registers on existing
+clock leaves and in existing scan chains. Macros, the clock tree and the power grid are unchanged. The ECO's run record
+gives the bill, the timing before and after and the equivalence proof.

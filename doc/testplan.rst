@@ -177,9 +177,41 @@ The bench runs at the planned ``LANES = 8`` only, because sign-off runs it witho
 lane counts are only elaborated. A job accepted in the same cycle as an APB write to its own lambda entry is never set
 up on purpose, since the bench writes only entries that no running job uses. A lambda access meeting a job's lambda read
 in the same cycle happens by chance and is not forced. The scan ports stay low, and scan shift is simulated separately.
-The row-clamping revision has no run yet. Its runs will take heights of 1080, 2160 and 4320 lines (review finding R4),
-windows that cross the last picture row, and a window that starts below it, which the reference cache sends with the
-last picture row as its row 0 (review finding S2: height 1080, ``window_row`` 1088, every row a copy of row 0).
+
+Row-clamping revision
+---------------------
+
+The revision's bench, model and generator are the base's with the patches of ``eco/`` applied, in the copy that
+``make eco-source`` builds, and its sign-off design description is ``eco/design.json``. Every run carries
+``+cases=`` with the copy's case folder. The model takes a ``HEIGHT`` for each job from the case file ``height.hex``
+and clamps each job's window at its last valid row. The bench keeps sign-off's 12 runs: ``+test=integer,edges`` plays
+the two base cases one after the other, with both resets between them, and the freed run is ``+test=clamp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``clamp``
+     - 60 jobs over two CTUs at heights 0, 1080, 2160, 4320, 8191 and 45, then 0 again, with window rows above 2047
+       (review finding R4), windows that end exactly on the last row and one row further, and the window that starts
+       below the picture (review finding S2: height 1080, ``window_row`` 1088, every row a copy of row 0). Every last
+       valid row from 0 to 15 occurs, and the generator checks that each job's result changes if its row is off by
+       one. Each ``HEIGHT`` change is written while the next job is held back and earlier jobs still run, so jobs in
+       flight keep their height. The APB reset and the core reset each come alone with clamped jobs in flight, with
+       ``HEIGHT`` read in the first cycle after each; the case then replays from job 0.
+   * - ``workload``
+     - ``HEIGHT`` written to 0 and read back, so the sustained workload gives the base results bit for bit
+   * - ``apb``
+     - ``HEIGHT`` reset value 0, a write of all ones reading back 0x1FFF, bits 31:13 zero; the probes of unmapped
+       addresses move to 0x024
+   * - ``reset_core``
+     - ``HEIGHT`` written to 1 before the first reset, so a reset that failed to clear it would clamp every window
+   * - ``reset_apb``
+     - ``HEIGHT`` writes of 4096 and up that the APB reset cuts short, each followed by a read-back
+
+The bench never presents a job while ``HEIGHT`` is written, as the interface document requires, and job control's
+assertions check that the window row and ``HEIGHT`` hold still in the two cycles before each transfer.
 
 Gate-level checks of the final netlist
 --------------------------------------
