@@ -42,7 +42,7 @@ First review
      - high
      - A 12-bit signed window row reaches only 2047, so row 4300 of a 4320-line picture reads as 204 and is never clamped.
      - 14-bit signed window row, 13-bit vector difference components, 13-bit picture height.
-     - the job word's layout; the row-clamping tests at 1080, 2160 and 4320 lines (row-clamping revision, not built yet)
+     - the job word's layout; the revision's ``clamp`` run, at 1080, 2160 and 4320 lines with window rows above 2047
    * - R5
      - medium
      - With fewer than 8 lanes a pass needs two rounds and a fixed pass-2 slot at cycle 64 is missed. A ninth lane idles.
@@ -72,7 +72,7 @@ First review
      - With ``scan_en`` fixed in the flow's constraints, chain hops between gated and ungated leaves get no hold repair
        and miss by about 40 ps at FF.
      - The flow's constraints leave ``scan_en`` free. The sign-off constraints fix it by mode.
-     - sign-off timing in ``shift`` at FF; scan shift simulation through every chain (not run yet)
+     - sign-off timing in ``shift`` at FF; ``make scan-sim``, a shift through every chain of the final netlist
 
 Second review
 -------------
@@ -100,7 +100,7 @@ Second review
        1104 of a 1080-line picture) has no valid row to clamp to, and the valid-row count is −8.
      - The reference cache sends such a window with the last picture row as its row 0, and the valid-row count is at
        least 1.
-     - a row-clamping test with the whole window below the picture (row-clamping revision, not built yet)
+     - the revision's ``clamp`` run, with height 1080 and ``window_row`` 1088
    * - S3
      - high
      - Port delays counted from the ``clk`` pin with no outside latency leave ``ref_ready`` 320 ps after the pin, which a
@@ -186,18 +186,20 @@ corrected to the trial synthesis. Nothing was shown against the two decisions. T
      - With the four valid-row counts in the window address generator, ``window_row`` comes from the west edge at least
        230 um away and ``HEIGHT`` from the register file about 200 um away. Some 32 new long nets then need repeaters,
        and the change comes to about 193 to 221 cells before any repair, against 200 added.
-     - The count is formed at acceptance in job control, where the job word and its slots are held, with ``HEIGHT``
-       placed beside it. Only the 5-bit count travels with the round to the window address generator, where the
-       compare and mux sit on the address path. The cell bill is counted from the routed positions of the inputs,
-       repeaters included, before the patch is written.
-     - the cell bill in the run record "Row-clamping ECO"; the ECO's ``cells_added`` goal
+     - The count is formed in job control, from ``job_data[63:50]`` and ``HEIGHT`` in the cycle of the transfer, and
+       kept in a 4-bit register of the job's slot. The window address generator reads the slot's register and stops its
+       line and row counters there, so the bank address path gains nothing. The subtraction gets three cycles, which
+       the port protocol gives (interface document, section Row clamping). The bill, counted from the routed
+       positions for each of three designs, came to 185 cells.
+     - the ECO's ``cells_added`` goal; the bill in the run record "Row-clamping ECO"
    * - E2
      - high
      - The base tree reaches its sinks at 246.9 to 302.9 ps at SS, 56.0 ps of skew against 60, and met that only by
        resizing 12 late leaves, which a frozen tree forbids. 33 to 47 new flops (20 to 28 fF) on late leaves near the
        clamp move those leaves 10 to 25 ps later and fail skew.
-     - New flops join leaves chosen from the routed arrivals, early enough to take their load within the skew limit.
-     - ``make check-clock`` on the ECO database at every corner and mode
+     - The closure before the ECO placed each clock gate at its registers, which took skew to 43.1 ps. New flops join
+       ungated leaves whose registers the routed tree reaches within 20 ps before the mean, at most two a leaf.
+     - ``make check-clock-eco`` at every corner and mode: 43.1 ps at SS and 44.0 ps at FF
    * - E3
      - medium
      - Sign-off's ``frozen`` check compares the clock tree's cells, places and sinks, so the first new flop on an
@@ -205,7 +207,8 @@ corrected to the trial synthesis. Nothing was shown against the two decisions. T
        ``placement`` cannot be kept with 600 moves, so the macros' freeze would go unchecked too.
      - ``clock_tree`` stays in the ``[frozen]`` table with the new flops under ``except``, with the reason. An own check
        holds the macro places and the M8 and M9 grid to the base.
-     - sign-off's ``frozen`` check on the ECO; the own check of macro places and the M8 and M9 grid
+     - sign-off's ``frozen`` check on the ECO; ``make check-eco`` (macro places, the M8 and M9 grid, the clock tree's
+       cells, and each new flop on a base leaf and in a chain)
    * - E4
      - medium
      - The limits of 200 cells added and 600 moved stand in the ECO's configuration, which the lock does not hold, so

@@ -9,7 +9,9 @@ fakeram macros have typical views only.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/spce/views/`` from the final layout:
+The block comes in two revisions with the same outline, pins and views: the base, and the row-clamping revision, made
+from the base's routed database by one ECO (section Revisions). ``make views`` writes the base's views into
+``build/spce/views/`` and ``make views-eco`` the revision's into ``build/spce/views_eco/``:
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,10 @@ Views
    * - ``spce.spef``
      - parasitics of the final layout
    * - ``spce_func.sdc``, ``spce_shift.sdc``
-     - constraints of each mode as the timer read them, with the port budgets resolved
+     - constraints of each mode as the timer read them, with the port budgets resolved; the revision's include its
+       two multicycle paths
+   * - ``timing_MODE_CORNER_setup.rpt``, ``timing_MODE_CORNER_hold.rpt``
+     - the five worst setup and hold paths of each group, for ``func`` and ``shift`` at SS and FF
 
 The timing models are written without the port driving cells of the sign-off constraints, since the chip drives the
 ports with its own cells.
@@ -39,77 +44,77 @@ Clocks
 the mean clock arrival at the block's registers, as sign-off counts them, and not from the clock pins. The chip balances
 its own tree against the block's clock-pin insertion delay, taking the mean below as the latency of the block's clock
 pin, so that its registers on each interface are clocked at the block's mean arrival. The earliest and latest sinks
-bound what the chip sees inside the block. These are the figures to balance against (run F, ``make check-clock``,
-one corner a session, nominal delay, rising edge):
+bound what the chip sees inside the block. These are the figures to balance against (``make check-clock`` and
+``make check-clock-eco``, one corner a session, nominal delay, rising edge). Both modes give the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - mode
      - corner
+     - revision
      - earliest sink (ps)
      - mean (ps)
      - latest sink (ps)
      - skew (ps)
    * - ``clk``
-     - ``func``
      - SS
-     - 246.9
-     - 263.3
-     - 302.9
-     - 56.0
+     - base
+     - 254.6
+     - 263.7
+     - 297.7
+     - 43.1
    * - ``clk``
-     - ``func``
-     - FF
-     - 162.6
-     - 178.0
-     - 214.4
-     - 51.8
-   * - ``clk``
-     - ``shift``
      - SS
-     - 246.9
-     - 263.3
-     - 302.9
-     - 56.0
+     - row clamping
+     - 254.8
+     - 264.1
+     - 297.9
+     - 43.1
    * - ``clk``
-     - ``shift``
      - FF
-     - 162.6
-     - 178.0
-     - 214.4
-     - 51.8
+     - base
+     - 163.0
+     - 176.3
+     - 207.0
+     - 43.9
+   * - ``clk``
+     - FF
+     - row clamping
+     - 163.1
+     - 176.5
+     - 207.1
+     - 44.0
    * - ``pclk``
-     - ``func``
      - SS
-     - 92.1
+     - base
+     - 91.6
+     - 93.9
+     - 94.7
+     - 3.0
+   * - ``pclk``
+     - SS
+     - row clamping
+     - 91.7
      - 94.0
-     - 94.4
-     - 2.4
+     - 94.7
+     - 3.1
    * - ``pclk``
-     - ``func``
      - FF
-     - 61.1
-     - 62.7
-     - 63.4
-     - 2.2
+     - base
+     - 59.7
+     - 61.4
+     - 62.2
+     - 2.5
    * - ``pclk``
-     - ``shift``
-     - SS
-     - 92.1
-     - 94.0
-     - 94.4
-     - 2.4
-   * - ``pclk``
-     - ``shift``
      - FF
-     - 61.1
-     - 62.7
-     - 63.4
-     - 2.2
+     - row clamping
+     - 59.7
+     - 61.4
+     - 62.3
+     - 2.6
 
-The two modes give the same tree, since the clock gates pass the clock in both. ``make check-clock`` also prints, for
+The clock gates pass the clock in both modes, so the tree is the same. ``make check-clock`` also prints, for
 information, the worst port slack counted from the pins with no outside latency. A chip that balanced against the pin
 rather than the mean would see those misses, which are of the order of the insertion delay.
 
@@ -235,20 +240,46 @@ of the views.
 Scan
 ----
 
-There are 16 chains: chains 0 to 14 on ``clk`` (1,514 or 1,515 registers each) and chain 15 on ``pclk`` (76 registers),
-with ``scan_in[i]`` and ``scan_out[i]`` on the south edge. ``scan_en`` must be 0 in functional mode. Shift runs at
-200 MHz on both clocks, with the resets held asserted. Chains 4, 9 and 14 shift with an inversion between
-``scan_in`` and ``scan_out``. ``make scan-sim`` checks every chain on the final netlist.
+There are 16 chains, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``, with ``scan_in[i]`` and ``scan_out[i]`` on
+the south edge. ``scan_en`` must be 0 in functional mode. Shift runs at 200 MHz on both clocks, with the resets held
+asserted. ``make scan-sim`` and ``make scan-sim-eco`` trace and shift every chain of each revision's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - chain lengths
+     - chains with an inversion from ``scan_in`` to ``scan_out``
+   * - base
+     - 1,514 or 1,515 on ``clk``, 76 on ``pclk``
+     - 4, 9 and 14
+   * - row clamping
+     - as the base, except chains 8 to 12 (1,517, 1,522, 1,530, 1,516 and 1,516)
+     - 4, 8 and 14
 
 Power
 -----
 
-VDD and VSS are straps on M9, 1.6 um wide, one pair every 10.8 um over the whole height. The chip grid should join
-every strap along its length. With the workload of the testbench the block takes about 228 mW at SS, of which 152 mW
-is in the SRAMs, and its own static drop, fed over all its M9 straps, is 2.96% at the lambda macro on the east edge. The chip's
-drop adds to it, and the block leaves almost nothing of the 3% limit to the chip's grid. This is open in the README.
+VDD and VSS are straps on M9, 1.6 um wide, one pair every 10.8 um from the west edge of the core to the east edge. The
+chip grid should join every strap along its length. With the workload of the testbench the block takes about 228 mW at
+SS, of which 152 mW is in the SRAMs. Its own static drop, fed over all its M9 straps, is 1.57% on VDD and 1.78% on VSS
+in the bank channels of the north row, so the chip's grid may drop 1.2% more before the 3% limit is reached.
+
+Revisions
+---------
+
+The row-clamping revision adds the ``HEIGHT`` register and the clamp of the interface document (section Row clamping)
+and is otherwise the base. Its layout is the base's with 185 cells added, none moved, and three sized. The outline,
+pins, macros, power grid and clock tree are the base's, so the LEF, the pin positions and the clock figures above hold
+for both, and a chip that has placed the base takes the revision unchanged. What differs for the chip:
+
+- ``job_data[63:50]`` is read. Its paths into the block have three cycles, because the block takes the row two cycles
+  after ``job_valid`` rises at the earliest; the revision's constraints and timing models say so.
+- ``HEIGHT`` at 0x020 reads and writes in the revision and gives an error in the base.
+- Five scan chains are longer, and chain 8 inverts where chain 9 no longer does.
 
 Pins and channels
 -----------------
 
-The floorplan document gives the macro arrangement, the channels at the SRAM pins and the pin placement.
+The floorplan document gives the macro arrangement, the channels at the SRAM pins and the pin placement, and the note on
+the channel and pin-access decisions how the wires reach them.

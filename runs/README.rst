@@ -72,8 +72,29 @@ unchecked. The table lists the records in the order in which they were made.
      - sign-off
      - the whole run on run F, the layout of the RTL freeze
      - SIGNOFF PASS, 28 checks; setup +12.5 ps and hold +6.2 ps, IR drop 2.96%, no DRC or LVS fault
+   * - ``port_budget_views.rst``
+     - hand-off views
+     - the timing model's arcs against sign-off's port slack
+     - the model counts from the clock pin with the tree inside; inputs agree within 11 ps, outputs are up to 58 ps
+       optimistic at SS
+   * - ``power_grid_lambda.rst``
+     - power grid
+     - the lambda macro's drop and the rails beside the macros
+     - 2.96% to 1.57% on VDD and 2.34% to 1.78% on VSS; the bank channels now limit it
+   * - ``clock_gates.rst``
+     - clock tree
+     - the late subtree of the reference buffer's line gate
+     - gates at the median of their registers: skew 56.0 to 43.1 ps at SS and 51.8 to 43.9 ps at FF
+   * - ``signoff_run_g.rst``
+     - sign-off
+     - run G, the base for the ECO, commit ``74783fe``
+     - SIGNOFF PASS with the die-area goal; func setup +20.2 ps at SS, hold +7.7 ps at FF, IR drop 1.78%
+   * - ``eco_row_clamp.rst``
+     - ECO
+     - the row-clamping revision on run G
+     - 185 cells added and none moved after three designs; every new register on a base leaf and in a chain
 
-``signoff.csv`` is written by the sign-off command (``signoff run signoff/spce.toml --record``) from run F's sign-off
+``signoff.csv`` is written by the sign-off command (``signoff run signoff/spce.toml --record``) from run G's sign-off
 run, and later runs are held to its figures. It is not edited by hand.
 
 Flow runs
@@ -149,3 +170,11 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - not recorded
      - 0
      - 33,734
+   * - run G, grid and clock closure, commit ``74783fe``
+     - final
+     - +20.2 (sign-off)
+     - 0
+     - 7.7 (sign-off)
+     - 88 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 33,691

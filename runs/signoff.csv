@@ -2,16 +2,16 @@ name,figure,value
 spce,bench_cycles_per_job,32.08
 spce,bench_traffic_end_ns,15195.6
 spce,bench_traffic_start_ns,4026.6
-spce,cell_area_um2,20694.4
+spce,cell_area_um2,20651.3
 spce,core_area_um2,49541
 spce,die_area_um2,51510.3
 spce,excepted_endpoints,292
 spce,exceptions,14
-spce,hold_slack_ns,0.006192
+spce,hold_slack_ns,0.007749
 spce,max_delays_ns,0.68
 spce,period_ns,0.68
-spce,power_mw,227.938
-spce,setup_slack_ns,0.012546
+spce,power_mw,225.813
+spce,setup_slack_ns,0.02017
 spce,synth_cells,116911
 spce,timed_endpoints,95256
-spce,wire_length_um,867164
+spce,wire_length_um,861293
