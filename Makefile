@@ -12,7 +12,7 @@ FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
-	eco-source eco-synth check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco
+	eco-source eco-synth check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -143,7 +143,8 @@ LAYOUT_CHECK := scripts/check_layout.tcl
 LAYOUT_FAULTS := tests/cases/layout_bad.tcl
 LAYOUT_CHECK_STAGE ?= $(LAST_STAGE)
 LAYOUT_CHECK_DB := $(if $(LAYOUT_CHECK_STAGE),$(call stage_db,$(LAYOUT_CHECK_STAGE)))
-LAYOUT_CHECK_SETTINGS := CHECK_DRC=$(BUILD)/$(if $(filter eco,$(LAYOUT_CHECK_STAGE)),eco,close)/drc.rpt
+LAYOUT_CHECK_SETTINGS = CHECK_DRC=$(BUILD)/$(if $(filter eco eco_final,$(LAYOUT_CHECK_STAGE)),eco_repair,close)/drc.rpt \
+	$(if $(filter eco eco_final,$(LAYOUT_CHECK_STAGE)),CHECK_SDC=eco/row_clamp.sdc)
 
 # $(call expect_failure,NAME,LOG): the check of LOG must have ended with exit 1 and its own count of failures.
 define expect_failure
@@ -156,12 +157,21 @@ check-floorplan: $(call stage_db,place)
 	@status=0; $(call run_layout_check,$(FLOORPLAN_CHECK),$<,$(FLOORPLAN_FAULTS),$(CHECK_DIR)/floorplan_bad.log) \
 	  || status=$$?; $(call expect_failure,check_floorplan,$(CHECK_DIR)/floorplan_bad.log)
 
-check-layout: $(LAYOUT_CHECK_DB)
-	@test -n "$(filter route close final eco,$(LAYOUT_CHECK_STAGE))" || { echo "check-layout: the flow does not route yet"; exit 1; }
+define layout_check
+	@test -n "$(filter route close final eco eco_final,$(LAYOUT_CHECK_STAGE))" || { echo "check-layout: the flow does not route yet"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	@$(call run_layout_check,$(LAYOUT_CHECK),$<,,$(CHECK_DIR)/layout.log,$(LAYOUT_CHECK_SETTINGS))
 	@status=0; $(call run_layout_check,$(LAYOUT_CHECK),$<,$(LAYOUT_FAULTS),$(CHECK_DIR)/layout_bad.log,$(LAYOUT_CHECK_SETTINGS)) \
 	  || status=$$?; $(call expect_failure,check_layout,$(CHECK_DIR)/layout_bad.log)
+endef
+
+check-layout: $(LAYOUT_CHECK_DB)
+	$(layout_check)
+
+check-layout-eco: private LAYOUT_CHECK_STAGE := eco_final
+check-layout-eco: private CHECK_DIR := $(BUILD)/checks_eco
+check-layout-eco: $(call stage_db,eco_final)
+	$(layout_check)
 
 # Clock tree
 # check-clock measures the routed tree's insertion delay and skew in each mode at each corner, one session each,
@@ -342,19 +352,18 @@ endef
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence_recipe)
 
-# The revision's netlist against its patched RTL. The netlist is the base's with the change added, so the hints are
-# the base synthesis's: they pair the registers that the base netlist merged or re-encoded, and the new registers pair
-# by their RTL names.
+# The revision's netlist against its patched RTL
+# The ECO's netlist is the base's with the change added by hand, and the equivalence tool finds no relation between its
+# registers and the patched RTL's within its budget (the run record "Row-clamping ECO"). The proof goes through the
+# patched RTL's own synthesis instead: here that netlist against the patched RTL, and in sign-off's equiv check the
+# ECO's final netlist against that netlist, register by register.
 EQ_DIR_ECO := $(BUILD)/equivalence_eco
 
-$(EQ_DIR_ECO)/eco_final.v: $(call stage_db,eco_final)
-	@mkdir -p $(EQ_DIR_ECO)
-	$(call write_layout_netlist,$<,$@)
-
 equivalence-eco: private EQ_DIR := $(EQ_DIR_ECO)
-equivalence-eco: private EQ_NETLIST := $(EQ_DIR_ECO)/eco_final.v
+equivalence-eco: private EQ_NETLIST := $(ECO_SYNTH_NETLIST)
+equivalence-eco: private SYNTH_DIR := $(ECO_SYNTH_DIR)
 equivalence-eco: private RTL_FILES := $(ECO_RTL_FILES)
-equivalence-eco: $(EQ_DIR_ECO)/eco_final.v $(SYNTH_NETLIST) $(ECO_SOURCE)/rtl/spce.sv
+equivalence-eco: $(ECO_SYNTH_NETLIST)
 	$(equivalence_recipe)
 
 # Sign-off
@@ -373,7 +382,7 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 # The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
 # after a failure, and the target fails if one did.
 SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim equivalence views \
-	signoff-eco-full check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco
+	signoff-eco-full check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco
 signoff-full: layout
 	@test "$(LAST_STAGE)" = final || { echo "signoff: the flow has no final stage yet"; exit 1; }
 	$(call run_signoff)

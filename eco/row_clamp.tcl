@@ -61,9 +61,9 @@ set eco_nets [dict create]
 proc net {name} {
   global block eco_nets
   if {![dict exists $eco_nets $name]} {
-    set net [$block findNet eco_$name]
+    set net [$block findNet eco_net_$name]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block eco_$name]
+      set net [odb::dbNet_create $block eco_net_$name]
     }
     dict set eco_nets $name $net
   }
@@ -130,13 +130,13 @@ cell eco_height_write_n OR2x2 regs A height_access_n B $write_n Y height_write_n
 
 # HEIGHT: hold, write or reset in one cell a bit. The even bits are also needed true by the subtraction below.
 for {set i 0} {$i < 13} {incr i} {
-  cell [flop_name "u_regs.height_q\[$i\]\$_DFFE_PP_"] SDFHx1 height D height_d$i QN height_n$i
-  cell eco_height_next$i AOI221x1 height A1 height_write A2 [q_n "u_regs.wdata_q\[$i\]"] \
+  cell [flop_name "u_regs.height_q\[$i\]\$_DFFE_PP_"] SDFHx2 regs D height_d$i QN height_n$i
+  cell eco_height_next$i AOI221x1 regs A1 height_write A2 [q_n "u_regs.wdata_q\[$i\]"] \
     B1 height_write_n B2 height_n$i C $rst Y height_d$i
   set rdata_flop [register "u_regs.apb_rdata\[$i\]"]
   set rdata_in [pin_net $rdata_flop D]
   if {$i % 2 == 0} {
-    cell eco_height$i INVx1 height A height_n$i Y height$i
+    cell eco_height$i INVx2 regs A height_n$i Y height$i
     cell eco_rdata$i AO21x1 regs A1 height_access A2 height$i B $rdata_in Y rdata$i
   } else {
     cell eco_rdata_term$i NOR2x1 regs A height_access_n B height_n$i Y rdata_term$i
@@ -163,33 +163,33 @@ for {set i 0} {$i < 14} {incr i} {
 # The full adders give inverted outputs, so their stages alternate: odd stages take ~height, window_row and the
 # inverted carry, even stages height, ~window_row and the carry. Height comes inverted from its registers and true
 # from the inverters above; window_row comes true from its port buffers and inverted from inverters here.
-cell eco_rows_left0 XOR2x2 job A height_n0 B window_row0 Y rows_left0
-cell eco_carry_n1 OR2x2 job A height_n0 B window_row0 Y carry_n1
+cell eco_rows_left0 XOR2x2 count A height_n0 B window_row0 Y rows_left0
+cell eco_carry_n1 OR2x2 count A height_n0 B window_row0 Y carry_n1
 for {set i 1} {$i < 13} {incr i} {
   if {$i % 2 == 1} {
-    cell eco_adder$i FAx1 job A height_n$i B window_row$i CI carry_n$i CON carry[expr {$i + 1}] SN rows_left$i
+    cell eco_adder$i FAx1 count A height_n$i B window_row$i CI carry_n$i CON carry[expr {$i + 1}] SN rows_left$i
   } else {
-    cell eco_window_row_n$i INVx1 job A window_row$i Y window_row_n$i
-    cell eco_adder$i FAx1 job A height$i B window_row_n$i CI carry$i CON carry_n[expr {$i + 1}] SN rows_left_n$i
+    cell eco_window_row_n$i INVx1 count A window_row$i Y window_row_n$i
+    cell eco_adder$i FAx1 count A height$i B window_row_n$i CI carry$i CON carry_n[expr {$i + 1}] SN rows_left_n$i
   }
 }
-cell eco_rows_left13 XOR2x2 job A window_row13 B carry_n13 Y rows_left13
-cell eco_window_row_n13 INVx1 job A window_row13 Y window_row_n13
-cell eco_positive NAND2x1 job A window_row_n13 B carry_n13 Y positive
+cell eco_rows_left13 XOR2x2 count A window_row13 B carry_n13 Y rows_left13
+cell eco_window_row_n13 INVx1 count A window_row13 Y window_row_n13
+cell eco_positive NAND2x1 count A window_row_n13 B carry_n13 Y positive
 
 # Last valid row, inverted for the slot store: 15 for height 0 or more than 15 rows left, 0 when none is left
-cell eco_zero_low AND5x1 job A height_n0 B height_n1 C height_n2 D height_n3 E height_n4 Y zero_low
-cell eco_zero_middle AND5x1 job A height_n5 B height_n6 C height_n7 D height_n8 E height_n9 Y zero_middle
-cell eco_zero_high AND3x1 job A height_n10 B height_n11 C height_n12 Y zero_high
-cell eco_height_zero AND3x1 job A zero_low B zero_middle C zero_high Y height_zero
-cell eco_high_odd NOR3x1 job A rows_left5 B rows_left7 C rows_left9 Y high_odd
-cell eco_high_top NOR2x1 job A rows_left11 B rows_left13 Y high_top
-cell eco_high_even AND5x1 job A rows_left_n4 B rows_left_n6 C rows_left_n8 D rows_left_n10 E rows_left_n12 Y high_even
-cell eco_high_set NAND3x1 job A high_odd B high_top C high_even Y high_set
-cell eco_full AO21x1 job A1 positive A2 high_set B height_zero Y full
-cell eco_rows_left2 INVx1 job A rows_left_n2 Y rows_left2
+cell eco_zero_low AND5x1 count A height_n0 B height_n1 C height_n2 D height_n3 E height_n4 Y zero_low
+cell eco_zero_middle AND5x1 count A height_n5 B height_n6 C height_n7 D height_n8 E height_n9 Y zero_middle
+cell eco_zero_high AND3x1 count A height_n10 B height_n11 C height_n12 Y zero_high
+cell eco_height_zero AND3x1 count A zero_low B zero_middle C zero_high Y height_zero
+cell eco_high_odd NOR3x1 count A rows_left5 B rows_left7 C rows_left9 Y high_odd
+cell eco_high_top NOR2x1 count A rows_left11 B rows_left13 Y high_top
+cell eco_high_even AND5x1 count A rows_left_n4 B rows_left_n6 C rows_left_n8 D rows_left_n10 E rows_left_n12 Y high_even
+cell eco_high_set NAND3x1 count A high_odd B high_top C high_even Y high_set
+cell eco_full AO21x1 count A1 positive A2 high_set B height_zero Y full
+cell eco_rows_left2 INVx1 count A rows_left_n2 Y rows_left2
 foreach i {0 1 2 3} {
-  cell eco_last_n$i AOI21x1 job A1 positive A2 rows_left$i B full Y last_n$i
+  cell eco_last_n$i AOI21x1 count A1 positive A2 rows_left$i B full Y last_n$i
 }
 
 # Slot store, written in the cycle of the transfer into the slot of the round that starts then
@@ -249,9 +249,10 @@ foreach index {0 1} {
 }
 
 # Places
-# The decode and read-back of HEIGHT stay beside the register file, the slot decode beside rnd_slot and accept_q,
-# and the port buffers at their pins. HEIGHT, the count, the slot store and the stop logic go into the room that the
-# floorplan left beside the window address generator.
+# HEIGHT, its decode and read-back and the count stay beside the register file, the slot decode beside rnd_slot and
+# accept_q, and the port buffers at their pins. The slot store and the stop logic go into the room that the floorplan
+# left beside the window address generator. Only the count's four bits then cross the block to the store, and the
+# window row comes from the west pins over about 130 um.
 proc centre {names} {
   set x 0
   set y 0
@@ -285,8 +286,8 @@ if {[llength $rooms] != 1} {
 }
 dict set targets job [lindex $rooms 0]
 dict set targets window [lindex $rooms 0]
-dict set targets height [lindex $rooms 0]
 dict set targets slot [centre {u_job_ctrl.accept_q u_job_ctrl.rnd_slot[0] u_job_ctrl.rnd_slot[1]}]
+dict set targets count [dict get $targets regs]
 
 # The room lies in the fence of the window address generator, which takes only members of its group, so the cells
 # placed there join that group.
@@ -301,7 +302,7 @@ foreach region [$block getRegions] {
 }
 foreach entry $added {
   lassign $entry inst group
-  if {$room_group ne "" && $group in {job window height}} {
+  if {$room_group ne "" && $group in {job window}} {
     $room_group addInst $inst
   }
 }
@@ -357,6 +358,24 @@ foreach group [lsort -unique [lmap entry $added {lindex $entry 1}]] {
   if {![string match "port *" $group]} {
     puts [format "eco: %3d cells for %s" [llength [lsearch -all -index 1 -exact $added $group]] $group]
   }
+}
+
+# Legalisation of the new cells, with every cell of the base held where it stands, so that the leaves and chains
+# below are chosen from the new cells' final places.
+set new_names [dict create]
+foreach entry $added {
+  dict set new_names [[lindex $entry 0] getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # Clock leaves

@@ -1,5 +1,5 @@
 # Repair of what the row-clamping change broke, on its routed database
-# Only sizes and threshold voltages change here, so the repair adds no cell, and the clock tree stays as it is.
+# Slew and load come first, then setup by sizes and threshold voltages alone; the clock tree stays as it is.
 set stage eco_repair
 set previous_stage eco
 set edit {
@@ -12,6 +12,8 @@ set edit {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   read_sdc [file join $project_dir eco row_clamp.sdc]
+  # Long nets of the change that break the slew limit get larger drivers or a buffer, which counts as an added cell.
+  repair_design
   repair_timing -setup -sequence {size vt_swap} -skip_last_gasp
 }
 source [file join [file dirname [info script]] incremental.tcl]

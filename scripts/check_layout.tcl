@@ -1,7 +1,8 @@
 # Routed database against CI's layout rules and the open items of signoff/pending
 # CHECK_DB: the routed .odb (default build/spce/final/spce.odb), CHECK_SPEF: its parasitics (default beside it),
 # CHECK_DRC: the router's report (default build/spce/close/drc.rpt), CHECK_PENDING: the open items,
-# CHECK_OUT: a folder for the reports, CHECK_EDIT: a script applied first, for tests.
+# CHECK_OUT: a folder for the reports, CHECK_EDIT: a script applied first, for tests, CHECK_SDC: constraints read
+# after the flow's, such as the row-clamping revision's.
 source [file join [file dirname [info script]] .. flow config.tcl]
 set_thread_count $thread_count
 
@@ -243,6 +244,9 @@ if {[catch {open $drc_report} stream]} {
 set timing_ready [expr {![catch {
   set ::clock_tree_built 1
   read_sdc $sdc_file
+  if {[setting CHECK_SDC ""] ne ""} {
+    read_sdc [setting CHECK_SDC ""]
+  }
   source [file join $platform_dir setRC.tcl]
   foreach corner [dict keys $corner_libraries] {
     read_spef -corner $corner $spef_file
