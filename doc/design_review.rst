@@ -190,7 +190,7 @@ corrected to the trial synthesis. Nothing was shown against the two decisions. T
        kept in a 4-bit register of the job's slot. The window address generator reads the slot's register and stops its
        line and row counters there, so the bank address path gains nothing. The subtraction gets three cycles, which
        the port protocol gives (interface document, section Row clamping). The bill, counted from the routed
-       positions for each of three designs, came to 185 cells.
+       positions for each of three designs, came to 197 cells with the repair's buffers.
      - the ECO's ``cells_added`` goal; the bill in the run record "Row-clamping ECO"
    * - E2
      - high

@@ -67,9 +67,9 @@ bound what the chip sees inside the block. These are the figures to balance agai
    * - ``clk``
      - SS
      - row clamping
-     - 254.8
+     - 254.9
      - 264.1
-     - 297.9
+     - 298.0
      - 43.1
    * - ``clk``
      - FF
@@ -81,9 +81,9 @@ bound what the chip sees inside the block. These are the figures to balance agai
    * - ``clk``
      - FF
      - row clamping
-     - 163.1
-     - 176.5
-     - 207.1
+     - 163.2
+     - 176.6
+     - 207.2
      - 44.0
    * - ``pclk``
      - SS
@@ -95,8 +95,8 @@ bound what the chip sees inside the block. These are the figures to balance agai
    * - ``pclk``
      - SS
      - row clamping
-     - 91.7
-     - 94.0
+     - 91.5
+     - 93.9
      - 94.7
      - 3.1
    * - ``pclk``
@@ -111,7 +111,7 @@ bound what the chip sees inside the block. These are the figures to balance agai
      - row clamping
      - 59.7
      - 61.4
-     - 62.3
+     - 62.2
      - 2.6
 
 The clock gates pass the clock in both modes, so the tree is the same. ``make check-clock`` also prints, for
@@ -254,8 +254,8 @@ asserted. ``make scan-sim`` and ``make scan-sim-eco`` trace and shift every chai
      - 1,514 or 1,515 on ``clk``, 76 on ``pclk``
      - 4, 9 and 14
    * - row clamping
-     - as the base, except chains 8 to 12 (1,517, 1,522, 1,530, 1,516 and 1,516)
-     - 4, 8 and 14
+     - as the base, except chains 9 to 11 (1,523, 1,528 and 1,522)
+     - 4, 9 and 14
 
 Power
 -----
@@ -269,14 +269,14 @@ Revisions
 ---------
 
 The row-clamping revision adds the ``HEIGHT`` register and the clamp of the interface document (section Row clamping)
-and is otherwise the base. Its layout is the base's with 185 cells added, none moved, and three sized. The outline,
+and is otherwise the base. Its layout is the base's with 197 cells added and a few sized; no cell of the base moved. The outline,
 pins, macros, power grid and clock tree are the base's, so the LEF, the pin positions and the clock figures above hold
 for both, and a chip that has placed the base takes the revision unchanged. What differs for the chip:
 
 - ``job_data[63:50]`` is read. Its paths into the block have three cycles, because the block takes the row two cycles
   after ``job_valid`` rises at the earliest; the revision's constraints and timing models say so.
 - ``HEIGHT`` at 0x020 reads and writes in the revision and gives an error in the base.
-- Five scan chains are longer, and chain 8 inverts where chain 9 no longer does.
+- Chains 9, 10 and 11 are 8, 14 and 8 registers longer, with the same inversions.
 
 Pins and channels
 -----------------

@@ -334,6 +334,6 @@ at step 1 and selects row 0 in place of row 1. The bank address path is unchange
 counters' own inputs. ``rnd_slot`` changes only as a round starts, when the counters load their start values, so its
 path into the counters has two cycles (another assertion in job control).
 
-The change is 182 cells at the ECO stage, within the 200 that the requirements allow, with 30 new registers on existing
-clock leaves and in existing scan chains. Macros, the clock tree and the power grid are unchanged. The ECO's run record
+The change is 197 cells, within the 200 that the requirements allow: 182 in the ECO stage and 15 buffers of its
+repair. Its 30 new registers sit on existing clock leaves and in existing scan chains. Macros, the clock tree and the power grid are unchanged. The ECO's run record
 gives the bill, the timing before and after and the equivalence proof.

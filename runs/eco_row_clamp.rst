@@ -1,0 +1,154 @@
+Row-clamping ECO
+================
+
+The row-clamping revision is made on run G, the signed-off base, by ``eco/row_clamp.tcl`` in the ECO stage, then
+repaired in ``eco_repair`` and written out in ``eco_final``. The RTL change is ``eco/rtl.patch``. This record gives the bill of
+cells, the three designs that led to it, the timing before and after, and the equivalence proof.
+
+The address path before the change
+----------------------------------
+
+The plan put the clamp on the bank read-address path, with its compare made a cycle ahead if that path had little
+slack. In run G the window address generator reaches the address pins of the 16 window macros with these slacks
+(own script, one corner a session, sign-off's constraints, the final SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup at SS
+     - hold at FF
+   * - line bits (``addr_in[2:0]``)
+     - +113.5 ps
+     - +35.0 ps
+   * - all seven bits
+     - +103.4 ps
+     - +35.0 ps
+
+A mux of about 50 ps would have fitted. The design below needs none: the counters stop instead, and the address path
+keeps its cells (after the ECO: +113.7 ps and +34.8 ps on the line bits).
+
+Designs tried
+-------------
+
+Review finding E1 counted 193 to 221 cells for the counts kept in the window address generator, before any repair.
+Each design below forms the count in job control and counts its cells from the routed positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cells
+     - worst slack
+     - what limited it
+   * - window row registered, count stored at acceptance, clamp mux on the line address
+     - 199
+     - −1229 ps
+     - the 13-bit subtraction in one cycle: 12 full adders at 60 to 100 ps each after a 175 ps clock-to-output
+   * - count from the port in the transfer cycle, two cycles, passed on to the round start
+     - 187
+     - −929 ps
+     - the pass-on into the window counters at the round start, over 400 um of wire from the west pins
+   * - count from the port, three cycles into the slot store only, counters stop from step 1
+     - 182 + 15
+     - met after the repair
+     - 15 buffers of the repair for slew and hold, within 200
+
+In the last design the window address generator never needs a count in the cycle of a round start: row 0 is always
+valid, the counters load their start values then, and a round whose last valid row is 0 is stopped at step 1 with its
+row select forced to row 0. So the count goes only into the slot store, three cycles after the word reached the port,
+and ``rnd_slot`` reaches the counters two cycles after it changes. Both multicycle paths are in ``eco/row_clamp.sdc``
+with their reasons, and assertions in job control check the conditions in every bench run.
+
+The bill
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - where
+   * - HEIGHT: 13 registers, 13 update cells, 7 inverters
+     - 33
+     - beside the register file
+   * - HEIGHT decode (7), read-back (19), error (1)
+     - 27
+     - beside the register file
+   * - subtraction (23) and limit to 0..15 (14)
+     - 37
+     - beside the register file
+   * - port buffers of ``job_data[63:50]``
+     - 14
+     - at the pins
+   * - slot decode
+     - 12
+     - beside ``rnd_slot`` and ``accept_q``
+   * - slot store: 16 registers, 16 update cells
+     - 32
+     - the room beside the window address generator
+   * - last-row mux (8), stop logic with its register (11), counter holds (5), row select (2), an inverter (1)
+     - 27
+     - the room
+   * - buffers of the repair, for slew (6) and hold (9)
+     - 15
+     -
+   * - total
+     - 197
+     -
+
+Where the base already had an inverter on a register's output, the change took it rather than a new one. The new
+registers are 13 of ``HEIGHT``, 16 of the slot store and the stop flag. Each joined the nearest ungated leaf whose
+registers the routed tree reaches within 20 ps before the mean arrival, at most two on a leaf, and went into the scan
+chain of the nearest register on ``clk``, right behind it, once the new cells had their legal places.
+
+Placement took three tries. The legaliser of a routed layout takes no site under another net's wire, so the first
+tries scattered the new cells up to 69 um from their targets, until the base kept M2 clear over the room and the room's
+cells joined the group of the window address generator's region, which admits only its members. With ``HEIGHT`` and
+the count in the room, 13 long ``HEIGHT`` nets and 14 port nets broke the slew limit (27 buffers, 214 cells); with them
+beside the register file only the count's four bits and the port nets are long, and the repair needed 6 buffers for
+slew and 9 for hold. The register file's surroundings are full, so the legaliser put those cells up to 50 um from their
+target.
+
+Timing and clock
+----------------
+
+``eco_repair`` sized 6 cells for slew and others for setup, added the 15 buffers, and left no setup or hold miss on the
+routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run G with the ECO
+   * - clock insertion at SS (``make check-clock``, ``make check-clock-eco``)
+     - 254.6 to 297.7 ps, skew 43.1 ps
+     - 254.9 to 298.0 ps, skew 43.1 ps
+   * - clock insertion at FF
+     - 163.0 to 207.0 ps, skew 43.9 ps
+     - 163.2 to 207.2 ps, skew 44.0 ps
+   * - scan chains (``make scan-sim``, ``make scan-sim-eco``)
+     - 15 x 1,514 to 1,515 on clk, 76 on pclk; 4, 9 and 14 invert
+     - chains 9, 10 and 11 grow by 8, 14 and 8 registers; the same inversions; all 16 shift
+   * - bank address paths, setup at SS and hold at FF
+     - +113.5 ps and +35.0 ps (line bits)
+     - +113.7 ps and +34.8 ps (line bits)
+
+Own checks on the ECO database, each failing on its bad case: ``make check-eco`` (23 macros, 1,845 shapes and vias of
+the M8 and M9 grid and 1,286 clock buffers and gates as in the base; 30 new registers, all on base leaves and in
+chains), ``make check-clock-eco``, ``make scan-sim-eco`` and ``make reset-sim-eco`` (the netlist and the patched RTL).
+
+Equivalence
+-----------
+
+The patched RTL's own synthesis is proved equal to the patched RTL by the equivalence tool (``make equivalence-eco``,
+with the synthesis's hints, in about a minute). Sign-off's ``equiv`` check then compares the ECO's final netlist with that
+netlist register by register, where an undecided point fails, and its ``rtl`` check compares it with the patched RTL.
+
+The direct proof of the ECO's netlist against the patched RTL did not end. With the hints of the base synthesis, of
+the revision's, or of both, and with or without the reset named, the tool found no relation between the registers
+within 30 to 40 minutes and answered INCONCLUSIVE, each time at the APB read data crossing into ``pclk``. An earlier
+ECO netlist with the core reset's polarity taken the wrong way round was found NOT-EQUIVALENT in 9 minutes, at a window
+macro's address. The testbench runs ``apb``, ``clamp`` and ``reset_core`` passed on the ECO's netlist in the
+simulator, four-state and with the kit's cell models.
