@@ -12,7 +12,7 @@ FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
-	eco-source eco-synth check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco
+	eco-source eco-synth eco-reference check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -123,6 +123,22 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack) ' $(ECO_SYNTH_DIR)/results.txt
+
+# The revision's reference netlist: the change made at the gate level on the base synthesis netlist by the logic
+# section of the edit script, with plain flip-flops on the clock port for its registers. Outside the change it keeps
+# the base synthesis's structure, which the layout of the revision inherits, so that sign-off's equiv check can pair
+# the two register by register; the patched RTL's own synthesis differs from it in the arithmetic of the cost unit.
+ECO_REFERENCE_DIR := $(ECO_BUILD)/reference
+ECO_REFERENCE_NETLIST := $(ECO_REFERENCE_DIR)/$(DESIGN).v
+
+$(ECO_REFERENCE_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) eco/row_clamp_netlist.tcl $(ECO_EDIT) flow/config.tcl,reference)
+
+$(ECO_REFERENCE_NETLIST): $(ECO_REFERENCE_DIR)/inputs.sha256
+	$(call run_layout_script,eco/row_clamp_netlist.tcl,$(ECO_REFERENCE_DIR)/reference.log,ECO_NETLIST_IN=$(SYNTH_NETLIST) ECO_NETLIST_OUT=$@ ECO_EDIT=$(ECO_EDIT))
+
+eco-reference: $(ECO_REFERENCE_NETLIST)
+	@grep -E '^eco netlist: ' $(ECO_REFERENCE_DIR)/reference.log
 
 ECO_EDIT ?= eco/row_clamp.tcl
 previous_eco_repair := eco
@@ -353,17 +369,15 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence_recipe)
 
 # The revision's netlist against its patched RTL
-# The ECO's netlist is the base's with the change added by hand, and the equivalence tool finds no relation between its
-# registers and the patched RTL's within its budget (the run record "Row-clamping ECO"). The proof goes through the
-# patched RTL's own synthesis instead: here that netlist against the patched RTL, and in sign-off's equiv check the
-# ECO's final netlist against that netlist, register by register.
+# The ECO's netlist is the base's with the change added cell by cell. Its gate-level reference, which sign-off's equiv
+# check pairs with the ECO's final netlist register by register, is proved here against the patched RTL, with the
+# base synthesis's hints, since that reference keeps the base synthesis's registers and names.
 EQ_DIR_ECO := $(BUILD)/equivalence_eco
 
 equivalence-eco: private EQ_DIR := $(EQ_DIR_ECO)
-equivalence-eco: private EQ_NETLIST := $(ECO_SYNTH_NETLIST)
-equivalence-eco: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+equivalence-eco: private EQ_NETLIST := $(ECO_REFERENCE_NETLIST)
 equivalence-eco: private RTL_FILES := $(ECO_RTL_FILES)
-equivalence-eco: $(ECO_SYNTH_NETLIST)
+equivalence-eco: $(ECO_REFERENCE_NETLIST) $(ECO_SOURCE)/rtl/spce.sv $(SYNTH_NETLIST)
 	$(equivalence_recipe)
 
 # Sign-off
@@ -388,7 +402,7 @@ signoff-full: layout
 	$(call run_signoff)
 
 signoff-eco-full: private SIGNOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
-signoff-eco-full: $(call stage_db,eco_final) $(ECO_SYNTH_NETLIST)
+signoff-eco-full: $(call stage_db,eco_final) $(ECO_REFERENCE_NETLIST) $(ECO_SOURCE)/rtl/spce.sv
 	$(call run_signoff)
 
 signoff:

@@ -1,9 +1,10 @@
 include = "signoff/spce_eco.limits.toml"
 design = "eco/design.json"
 
-# The revision's patched RTL and its synthesis, and the layout that the ECO stage made from the base
+# The revision's gate-level reference (the change made on the base synthesis netlist, make eco-reference), and the
+# layout that the ECO stage made from the base
 [files]
-synth = "build/spce_eco/synth/spce.v"
+synth = "build/spce_eco/reference/spce.v"
 def = "build/spce/eco_final/spce.def"
 gds = "build/spce/eco_final/spce.gds"
 
