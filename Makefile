@@ -43,7 +43,20 @@ synth: $(SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/results.txt
 
 # Lint
+# The kit's cell and macro models only give the RTL its leaf modules, so their own warnings are turned off.
+VERILATOR ?= verilator
 LINT_DIR := build/lint
+LINT_WAIVERS := lint/waivers.vlt
+LINT_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/fakeram7_128x64.sv \
+	$(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_64x21.v
+
+define run_lint
+	@printf '`verilator_config\nlint_off -file "$(PLATFORM_DIR)/*"\n' > $(LINT_DIR)/kit.vlt
+	@echo "lint: $(words $(RTL_FILES)) files of rtl/"
+	@$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(DESIGN) -GLANES=$(LANES) \
+	  $(LINT_DIR)/kit.vlt $(LINT_WAIVERS) $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES)
+endef
+
 lint:
 	@mkdir -p $(LINT_DIR)
 	$(run_lint)
@@ -381,6 +394,11 @@ equivalence-eco: $(ECO_REFERENCE_NETLIST) $(ECO_SOURCE)/rtl/spce.sv $(SYNTH_NETL
 	$(equivalence_recipe)
 
 # Sign-off
+SIGNOFF ?= signoff
+define run_signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $1
+endef
+
 # The early check takes the placed layout once the flow places, and the synthesized netlist before that.
 EARLY_STAGE := $(if $(filter place,$(FLOW_STAGES)),place)
 EARLY_INPUT := $(if $(EARLY_STAGE),$(BUILD)/place/$(DESIGN).def,$(SYNTH_NETLIST))
@@ -397,13 +415,16 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 # after a failure, and the target fails if one did.
 SIGNOFF_STEPS := signoff-full check-floorplan check-layout check-clock scan-sim reset-sim equivalence views \
 	signoff-eco-full check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco
+# The whole runs draw the sampled points (the DRC windows among them) and the mutants with SIGNOFF_SEED. Run F and
+# run G drew them with seed 0, the command's own; release 1.0 draws another sample with seed 7.
+SIGNOFF_SEED ?= 7
 signoff-full: layout
 	@test "$(LAST_STAGE)" = final || { echo "signoff: the flow has no final stage yet"; exit 1; }
-	$(call run_signoff)
+	$(call run_signoff,--seed $(SIGNOFF_SEED))
 
 signoff-eco-full: private SIGNOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
 signoff-eco-full: $(call stage_db,eco_final) $(ECO_REFERENCE_NETLIST) $(ECO_SOURCE)/rtl/spce.sv
-	$(call run_signoff)
+	$(call run_signoff,--seed $(SIGNOFF_SEED))
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
@@ -441,7 +462,7 @@ echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 ci:
-	@for tool in $(TOOL_COMMANDS) klayout; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+	@for tool in $(TOOL_COMMANDS) $(SIGNOFF) klayout; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
 	@mkdir -p build/signoff
 	@{ start=$$(date +%s); $(MAKE) --no-print-directory signoff-design THREADS=$(CI_DESIGN_THREADS) > build/signoff/ci_design.log 2>&1; \
 	  echo "$$? $$(( $$(date +%s) - start ))" > build/signoff/ci_design.status; } & \
