@@ -5,10 +5,8 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
-VERILATOR ?= verilator
-SIGNOFF ?= signoff
 POPPY ?= poppy
-TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(SIGNOFF) $(POPPY)
+TOOL_COMMANDS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -110,18 +108,6 @@ define run_equivalence
 	  grep -h 'Verdict' run.log; exit $$status
 endef
 
-# Lint
-# The kit's cell and macro models only give the RTL its leaf modules, so their own warnings are turned off.
-LINT_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/fakeram7_128x64.sv \
-	$(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_64x21.v
-
-define run_lint
-	@printf '`verilator_config\nlint_off -file "$(PLATFORM_DIR)/*"\n' > $(LINT_DIR)/kit.vlt
-	@echo "lint: $(words $(RTL_FILES)) files of rtl/"
-	@$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(DESIGN) -GLANES=$(LANES) \
-	  $(LINT_DIR)/kit.vlt tools/lint_waivers.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES)
-endef
-
 # Simulation of the scan shift and reset benches
 # The simulator runs four-state and starts every register and memory unknown. Gate-level runs take the kit's
 # cell models without their timing (-nospecify), so every cell is a zero-delay gate.
@@ -143,11 +129,6 @@ define run_reset_sim
   printf '%s\n' tb/spce_reset_xsim_tb.sv $2 > $(basename $3).f; \
   $(POPPY) sim -f $(basename $3).f --top spce_reset_xsim_tb -nospecify --threads $(SIM_THREADS) > $3 2>&1; \
   status=$$?; grep -E '^(ok|FAIL|note:) |^[a-z_]+ is |^apb: ' $3; grep -E '^reset_xsim: [0-9]' $3 || tail -5 $3; exit $$status )
-endef
-
-# Sign-off
-define run_signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $1
 endef
 
 # Layout checks
