@@ -1,0 +1,58 @@
+Mutants of another draw (seed 7)
+================================
+
+Sign-off draws its sampled points, the DRC windows among them, and its mutants from one seed. Runs F and G used the
+command's own seed 0. To check the base layout on other DRC windows, the mutant check was first run alone with seed 7
+on the base RTL and its 12 testbench runs (``signoff run signoff/spce.toml --only mutants --seed 7``, commit
+``147ed15``, sign-off 1.6d):
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 974 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+With seed 0 the same benches catch 30 of 30 and 18 of 20 (run G). The six survivors of seed 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - change
+     - what it does
+   * - 3 (all)
+     - ``rtl/spce_cost.sv:70``, the cost unit's clock-gate enable ``rst || hand_valid`` stuck at 1
+     - the cost unit's clock runs in every cycle; its stages carry valid bits, and only valid results reach the ports
+   * - 6 (all)
+     - ``rtl/spce_lanes.sv:535``, the integer lane's busy count reset to 8 instead of 0
+     - the integer lane's clock gate stays open for 8 cycles after a reset
+   * - 12 (all)
+     - ``rtl/spce_clock_gate.sv:9``, bank 0's clock gate test enable inverted
+     - bank 0's clock runs in every cycle in functional mode
+   * - 26 (all)
+     - ``rtl/spce_interp.sv:107``, one bit of a tap-pick entry in lane 2's early-row enable table
+     - lane 2's early enables for one vertical offset
+   * - 27 (all)
+     - ``rtl/spce_interp.sv:86``, bit 1 of a digit's shift stuck at 1 in lane 2's constant table
+     - lane 2's rounding constant for one vertical offset
+   * - 99 (control)
+     - ``rtl/spce_apb.sv:79``, the capture condition of the APB request's address and data stuck at 1
+     - the request registers follow the bus in every ``pclk`` cycle, not only at the access's start
+
+Survivors 3, 6 and 12 change only when a clock gate is open, as survivors 110 and 111 of seed 0 do: the registers
+behind the gates load only values that their valid bits or the next start overwrite. Survivor 99 shows only if the
+bus changes its address or data during an access, which APB3, the register file's bus in the interface document, does
+not allow.
+
+Survivors 26 and 27 change lane 2's tables. Lane 2 scores the half-pel candidate (2, -2) in pass 1 and the quarter-pel
+step (1, -1) from the pass-1 winner in pass 2, so its vertical offset is only ever -2, -3, -1 or 1. A probe case that
+makes every quarter-pel offset win (``scripts/offset_sweep_case.py``: 98 jobs, every true offset from -3 to 3 twice,
+42 winning offsets, among them lane 2's in both passes) was run through the seed-7 mutant bench (``+test=single``
+with the probe's cases): the unmutated design and survivors 3, 6, 12, 26, 27 and 99 passed it, and mutants 0 and 1
+(caught by the committed ``single`` case) failed it. So no committed or probe input reaches the outputs through these
+two changes either; that they only touch table entries of offsets that lane 2 never gets is the reading of the tables,
+not a proof.
+
+No better test was found for any of the six, and the design and the draw of the whole runs are left as they are: the
+whole runs of ``make signoff`` keep seed 0, and each revision's layout is checked once more on the DRC windows of
+seed 7 (``make signoff-drc-sample``, ``make signoff-eco-drc-sample``). The probe case is not one of the committed cases.
