@@ -312,7 +312,7 @@ not in bit order within a group.
      - one pair in the strip of chain k, x 13.4 to 239.7
      - about 16
 
-For each pin we followed the nets through the port buffer and any repeaters to the first other cell. The table gives
+For each pin the nets were followed through the port buffer and any repeaters to the first other cell. The table gives
 the Manhattan distance from the pin to that cell, the wire routed on the way, and their ratio for single-load paths.
 
 .. list-table:: Paths from the pins to the first logic (run F)

@@ -2,8 +2,8 @@ Clock tree: the clock gates at their registers
 =============================================
 
 Run F met the skew limit with 4 ps to spare: 56.0 ps at SS (246.9 to 302.9 ps) and 51.8 ps at FF, by the project's
-clock check. The row-clamping change puts new registers on existing leaves, so we looked for the cause of the spread
-before freezing the tree.
+clock check. The row-clamping change puts new registers on existing leaves, so the cause of the spread was
+looked for before freezing the tree.
 
 Cause
 -----
@@ -30,7 +30,7 @@ Fix (commit c2812ed)
 The clock stage puts every clock gate at the median of its registers before the tree is built. The line gate's
 subtree then spread over 30 ps and the block's over 43.8 ps at SS on the first layout with the change.
 
-We also tried feeding a late gate from a buffer higher up its branch, in the closing stage on the routed wires. It
+Feeding a late gate from a buffer higher up its branch, in the closing stage on the routed wires, was tried too. It
 changed nothing: the levels of the tree lie 30 to 40 ps apart, more than the line gate's lateness (17 ps), so the rule
 kept every gate where it was, and moving the line gate one level up would have made its earliest registers the block's
 earliest. That code was taken out again.

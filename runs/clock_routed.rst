@@ -14,7 +14,7 @@ times the tree on placement estimates with the early and late derates applied to
            189.00 skew
 
 The tree builder itself reported latencies of 266.6 to 327.7 ps and a skew of 61.0 ps on the same estimate. Neither is a
-measurement of the built tree, so we wrote ``scripts/check_clock.tcl``. It reads the final database with the parasitics
+measurement of the built tree, hence ``scripts/check_clock.tcl``. It reads the final database with the parasitics
 that the final stage extracted, loads one corner's libraries a session (with both loaded, a clock's latency can mix
 their delays), reads the mode's sign-off constraints, sets the derates to 1.0 and takes the rising-edge arrival at
 every clock pin of every register and macro on ``clk``. ``make check-clock`` runs it in both modes at both corners.

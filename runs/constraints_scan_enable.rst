@@ -14,7 +14,7 @@ budget, so the paths from the port now get a maximum delay of 3 ns, which counts
 Because it names the port, this bound wins over the clk to pclk bound on the APB registers' SE pins. Hold from
 ``scan_en`` stays timed into the clk registers.
 
-We first let the clk to pclk bound start at the clk registers (``all_registers -clock clk``) instead. That works on a
+The first try let the clk to pclk bound start at the clk registers (``all_registers -clock clk``) instead. That works on a
 database that is read whole, but the placement stage reads the constraints before it swaps every register for a scan
 flop, and the exception does not follow a replaced instance. In a session that made the swap after reading them, the
 timer warned for each register that its exceptions did not carry over to the new scan flop, and the paths from

@@ -2,8 +2,8 @@ Clock tree: SRAM clock pins on the register tree
 =================================================
 
 The SRAM clock pins must see the same clock as the registers around them, or the 50 ps hold of the macro inputs and
-the 218 ps read delay turn into skew on every path to and from a macro. We tried three ways of hooking the 23 macros to
-the tree. The first run used the seven-thousand-cell structural netlist of the early RTL, the others the first full
+the 218 ps read delay turn into skew on every path to and from a macro. Three ways of hooking the 23 macros to
+the tree were tried. The first run used the seven-thousand-cell structural netlist of the early RTL, the others the first full
 netlist (236,945 cells, 35,499 registers, core 323.4 x 231.1 um). Arrivals are at the slow corner with the late derate,
 after the tree and timing repair of the cts stage.
 

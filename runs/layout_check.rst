@@ -9,7 +9,7 @@ failing item passes as open only if ``signoff/pending`` has a row under its name
 An item that can't be judged, such as a missing report or a corner without a timed path, fails whatever the pending
 list says, and a ``layout_*`` row with nothing failing under it fails too.
 
-We ran it on the final database of netlist B (187,021 cells), the one of the full-size route record, with the
+It ran on the final database of netlist B (187,021 cells), the one of the full-size route record, with the
 ``scan_en`` bound of the flow's constraints in place. Each run takes about 20 seconds on 8 threads.
 
 Good database

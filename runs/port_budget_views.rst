@@ -3,9 +3,9 @@ Hand-off views: port budgets against the clock pin
 
 Design review S3 left the port budgets counted from the mean clock arrival at the block's registers, as sign-off
 counts them, with the chip balancing its tree against the block's clock-pin insertion delay. That hand-over only works
-if the timing model that the chip reads counts its arcs from the clock pin, with the tree inside. We read the Liberty
-models of run F (``make views``, ``spce_SS.lib`` and ``spce_FF.lib``) for one input and one output of each interface,
-and compared them with the port slack of run F's whole sign-off run at the same corner. Nothing was rebuilt.
+if the timing model that the chip reads counts its arcs from the clock pin, with the tree inside. The Liberty
+models of run F (``make views``, ``spce_SS.lib`` and ``spce_FF.lib``) were read for one input and one output of each
+interface, and compared with the port slack of run F's whole sign-off run at the same corner. Nothing was rebuilt.
 
 The ``clk`` pin of the SS model carries the tree, and the input arcs are offset by it:
 
@@ -45,9 +45,9 @@ with the sign that the budget's direction gives: 221 to 314 ps at SS and 156 to 
 near zero. The model therefore counts from the clock pin with the tree inside, as the hand-over needs.
 
 Sign-off's paths take the reference register's arrival late in setup and early in hold, and the last column takes
-that arrival out. For ``pclk`` we read it in sign-off's path reports (100.3 and 86.2 ps at SS, 67.0 and 58.1 ps at
-FF), and for ``clk`` at FF the late one (188.3 ps). Sign-off's reports list no ``clk`` port path at SS, so there we
-took 279.5 ps (late) and 237.6 ps (early) from the difference between sign-off's slack and the slack from the pin that
+that arrival out. For ``pclk`` it comes from sign-off's path reports (100.3 and 86.2 ps at SS, 67.0 and 58.1 ps at
+FF), and for ``clk`` at FF the late one (188.3 ps). Sign-off's reports list no ``clk`` port path at SS, so there
+the figures are 279.5 ps (late) and 237.6 ps (early) from the difference between sign-off's slack and the slack from the pin that
 ``make check-clock`` prints for ``ref_ready`` in setup and ``res_ready`` in hold, and 163.0 ps (early, FF) from
 ``src_data[63]``. The check reads the flow's extraction and sign-off its own, so these carry a few ps of doubt. In the
 table a positive rest means that the model is pessimistic.
@@ -220,7 +220,7 @@ the constraints' derates, on the same extraction that the views read:
 
 The model gives −146.7 ps for ``ref_ready`` at SS and 29.9 ps at FF, so it is 30.1 ps and 16.1 ps optimistic. That is
 about 5% of the clock-to-output path plus the few ps of the clock driver, which suggests that the model's late output
-arcs leave out the constraints' late derate. We did not confirm this. In hold it gives −210.6 ps for ``res_ready`` at
+arcs leave out the constraints' late derate. This was not confirmed. In hold it gives −210.6 ps for ``res_ready`` at
 SS (26.7 ps pessimistic) and −154.9 ps for ``src_data[63]`` at FF (3.2 ps pessimistic).
 
 What followed

@@ -2,8 +2,8 @@ Power grid: the lambda macro and the rows beside the macros
 ===========================================================
 
 Run F passed the static IR drop check with 2.96% of 3% on VDD (18.7 mV) and 14.7 mV on VSS, both at the lambda macro
-on the east edge, which left the chip's own grid almost nothing. The row-clamping change comes next, so we looked for
-the cause before freezing the base.
+on the east edge, which left the chip's own grid almost nothing. The row-clamping change comes next, so the cause was
+looked for before freezing the base.
 
 ::
 
@@ -15,8 +15,8 @@ Cause
 
 Every macro draws about 6.6 mW on the workload (its Liberty power plus the specification's 2.5 mW). The lambda macro is
 5.5 by 11.2 um, so it draws that on 62 um2, six times the density of a window macro. It also stood east of the last M9
-VDD strap (x = 256.6 to 258.2 um, the macro at 260.3 to 265.8 um), under one M7 and one M8 VDD strap. We split its own
-drop by moving the ideal sources down the stack in a diagnostic copy of sign-off's layout (lambda current only, the
+VDD strap (x = 256.6 to 258.2 um, the macro at 260.3 to 265.8 um), under one M7 and one M8 VDD strap. Its own drop was
+split by moving the ideal sources down the stack in a diagnostic copy of sign-off's layout (lambda current only, the
 rest of the block off):
 
 .. list-table::

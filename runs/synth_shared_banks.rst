@@ -2,9 +2,9 @@ Synthesis with shared horizontal banks
 ======================================
 
 The first count (``synth_first_count.rst``) gave 188,516 cells at 8 lanes, 2.3 times the plan, with each lane holding
-eight horizontal and eight vertical filters. We changed the lane array so that the three column groups of a round each
-share one horizontal bank, and gave each lane four vertical filters with nine tap slots (specification, section Lanes).
-We also trimmed the cost unit, which now needs two squares a candidate instead of a product and a square, and takes
+eight horizontal and eight vertical filters. The lane array changed so that the three column groups of a round each
+share one horizontal bank, and each lane has four vertical filters with nine tap slots (specification, section Lanes).
+The cost unit was also trimmed: it now needs two squares a candidate instead of a product and a square, and takes
 10 cycles instead of 13. Both runs are ``make synth`` and ``make synth LANES=4`` on commit ``aaa1b89``, with the same
 settings as the first count.
 

@@ -79,7 +79,7 @@ scheme = "qualified"
 from = ["u_regs.apb_rdata", "u_regs.apb_err"]
 reason = "held while the acknowledge is high, and taken in pclk only once the synchronised acknowledge is seen"
 
-# Macros, with behavioural models of our own
+# Macros, with behavioural models written for the project
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.v"]
