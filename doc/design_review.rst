@@ -215,4 +215,5 @@ corrected to the trial synthesis. Nothing was shown against the two decisions. T
        they could be changed and the lock would still pass.
      - None in the lock, which holds the limits that both revisions share. The ECO's goals stand in its own
        configuration (``signoff/spce_eco.toml``), at exactly 200 added and 600 moved, as the requirements give them.
-     - the goals of ``signoff/spce_eco.toml``, read against the requirements at each review; sign-off on the ECO
+     - the goals of ``signoff/spce_eco.toml`` in the revision's sign-off run: 197 added and 13 moved, SIGNOFF PASS
+       (run record "Row-clamping ECO")

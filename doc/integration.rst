@@ -165,7 +165,7 @@ latency. At SS the setup arcs of the ``clk`` inputs are −101 to +24 ps, their 
 clock-to-output arcs 410 to 523 ps, because all of them contain the tree. A chip that clocks the block's pin one mean
 insertion ahead of its own interface registers therefore gets the block's budgets back.
 
-We compared the SS model of run F with sign-off (the run record "Hand-off views: port budgets against the clock pin"). For one input and one output of each
+The SS model of run F was compared with sign-off (the run record "Hand-off views: port budgets against the clock pin"). For one input and one output of each
 interface, the table gives the slack that the model implies when the constraints' port delay is counted from the pin,
 and sign-off's slack, which counts it from the mean arrival. APB is shown with ``apb_psel`` in setup and
 ``apb_pwdata[0]`` in hold, where sign-off reports each.
@@ -269,9 +269,10 @@ Revisions
 ---------
 
 The row-clamping revision adds the ``HEIGHT`` register and the clamp of the interface document (section Row clamping)
-and is otherwise the base. Its layout is the base's with 197 cells added and a few sized; no cell of the base moved. The outline,
-pins, macros, power grid and clock tree are the base's, so the LEF, the pin positions and the clock figures above hold
-for both, and a chip that has placed the base takes the revision unchanged. What differs for the chip:
+and is otherwise the base. Its layout is the base's with 197 cells added, 7 sized and 13 shifted by a site or two (sign-off's
+``frozen`` figures). The outline, pins, macros, power grid and clock tree are the base's, so the LEF, the pin
+positions and the clock figures above hold for both, and a chip that has placed the base takes the revision unchanged.
+What differs for the chip:
 
 - ``job_data[63:50]`` is read. Its paths into the block have three cycles, because the block takes the row two cycles
   after ``job_valid`` rises at the earliest; the revision's constraints and timing models say so.

@@ -92,10 +92,15 @@ unchecked. The table lists the records in the order in which they were made.
    * - ``eco_row_clamp.rst``
      - ECO
      - the row-clamping revision on run G
-     - 185 cells added and none moved after three designs; every new register on a base leaf and in a chain
+     - 197 cells added (182 and 15 of the repair) and 13 moved by a site or two after three designs; every new register
+       on a base leaf and in a chain; SIGNOFF PASS on ``signoff/spce_eco.toml``, setup +20.4 ps at SS, hold +7.7 ps at FF
+   * - ``mutants_seed7.rst``
+     - sign-off
+     - a second draw (seed 7) of mutants and DRC windows
+     - DRC 0 on another 108 windows; the base's mutants 25 of 30 (bar 26), six survivors that no input shows
 
-``signoff.csv`` is written by the sign-off command (``signoff run signoff/spce.toml --record``) from run G's sign-off
-run, and later runs are held to its figures. It is not edited by hand.
+``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run G's sign-off run,
+those of ``spce_eco`` from the revision's, and later runs are held to its figures. It is not edited by hand.
 
 Flow runs
 ---------

@@ -142,13 +142,103 @@ chains), ``make check-clock-eco``, ``make scan-sim-eco`` and ``make reset-sim-ec
 Equivalence
 -----------
 
-The patched RTL's own synthesis is proved equal to the patched RTL by the equivalence tool (``make equivalence-eco``,
-with the synthesis's hints, in about a minute). Sign-off's ``equiv`` check then compares the ECO's final netlist with that
-netlist register by register, where an undecided point fails, and its ``rtl`` check compares it with the patched RTL.
+The change is proved in three links, each by a different run:
 
-The direct proof of the ECO's netlist against the patched RTL did not end. With the hints of the base synthesis, of
-the revision's, or of both, and with or without the reset named, the tool found no relation between the registers
-within 30 to 40 minutes and answered INCONCLUSIVE, each time at the APB read data crossing into ``pclk``. An earlier
-ECO netlist with the core reset's polarity taken the wrong way round was found NOT-EQUIVALENT in 9 minutes, at a window
-macro's address. The testbench runs ``apb``, ``clamp`` and ``reset_core`` passed on the ECO's netlist in the
-simulator, four-state and with the kit's cell models.
+.. list-table::
+   :header-rows: 1
+
+   * - what is compared
+     - run
+     - result
+   * - the ECO's final netlist against its gate-level reference: the base synthesis netlist with the logic section of
+       ``eco/row_clamp.tcl`` applied (``make eco-reference``, ``eco/row_clamp_netlist.tcl``; 182 cells, the 30
+       registers as plain flip-flops on the clock port)
+     - sign-off's ``equiv`` on ``signoff/spce_eco.toml``, register by register, an undecided point failing
+     - 6 of 6 items, 103 s in the first run (``--only equiv``)
+   * - the ECO's final netlist against the patched RTL
+     - sign-off's ``rtl`` on ``signoff/spce_eco.toml``: proof, and random cycles where it is incomplete
+     - see the sign-off run below
+   * - the patched RTL's own synthesis against the patched RTL
+     - the equivalence tool (``make equivalence-eco``), with that synthesis's hints
+     - EQUIVALENT, in about a minute
+
+The reference was needed because sign-off's ``equiv`` with the patched RTL's own synthesis as its synthesized netlist
+left 198 of 22,819 registers undecided, all in the cost unit (``loss_9``, ``ratio_7``, ``diff_square_3``): the two
+syntheses build the cost unit's multipliers and squares differently, and the check's SAT budget does not bridge them.
+The reference keeps the base synthesis's structure, which the ECO's layout inherits.
+
+The equivalence tool did not end on either netlist of the base lineage against the patched RTL. With the base
+synthesis's hints, the reference was INCONCLUSIVE after its budget of 1,800 s with 535 compare points open (commit
+``911f814``). On the ECO's final netlist, with the hints of the base synthesis, of the revision's, or of both, and with
+or without the reset named, the tool found no relation between the registers within 30 to 40 minutes and answered
+INCONCLUSIVE, each time at the APB read data crossing into ``pclk``. An earlier ECO netlist with the core reset's
+polarity taken the wrong way round was found NOT-EQUIVALENT in 9 minutes, at a window macro's address. The testbench
+runs ``apb``, ``clamp`` and ``reset_core`` passed on the ECO's netlist in the simulator, four-state and with the kit's
+cell models, and sign-off's ``gatesim`` runs all 12 runs on the reference and on the final netlist.
+
+Sign-off of the revision
+------------------------
+
+A whole ``signoff run signoff/spce_eco.toml -j 8 --record`` on the revision's final layout (the ECO of run G, with the
+configuration of commit ``911f814``; 66 minutes) gave SIGNOFF PASS, its figures recorded in ``runs/signoff.csv``
+under ``spce_eco``:
+
+.. code-block:: text
+
+    PASS  frozen       6 of 6 items passed, 744 s
+            note: clock_tree: frozen.except allows 30 changes
+    PASS  equiv        6 of 6 items passed, 759 s
+    PASS  slack        36 of 36 items passed, 1078 s
+    PASS  ir           2 of 2 items passed, 2106 s
+    PASS  gatesim      24 of 24 items passed, 2132 s
+    PASS  drc          3 of 3 items passed, 2822 s
+    PASS  mutants      2 of 2 items passed, 3114 s
+    PASS  clocks       16 of 16 items passed, 3491 s
+    PASS  rtl          7 of 7 items passed, 3967 s
+            note: not a full proof: 1276 of 72284 compare points rest on 20000 random cycles (u_cost.carry_8, ...)
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spce_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run G with the ECO
+   * - setup, func, SS / TT / FF
+     - +20.2 / +129.2 / +166.6 ps
+     - +20.4 / +123.6 / +166.7 ps
+   * - hold, func, SS / TT / FF
+     - +27.4 / +16.2 / +7.7 ps
+     - +27.7 / +16.2 / +7.7 ps
+   * - setup, shift, SS / TT / FF
+     - +383.8 / +489.6 / +544.9 ps
+     - +377.1 / +485.6 / +542.2 ps
+   * - IR drop, VDD and VSS
+     - 1.57% and 1.78%
+     - 1.55% (9.75 mV) and 1.77% (11.2 mV), in the bank channels
+   * - power on the workload
+     - 225.8 mW, 151.9 of it in the SRAMs
+     - 225.3 mW, 151.9 of it in the SRAMs
+   * - cells: synthesized, placed
+     - 116,911; 132,919
+     - 117,093 (the reference); 133,116
+   * - clock slew, port skew at SS (sign-off)
+     - 37.8 ps, 17.8 ps
+     - 41.1 ps (at ``u_job_ctrl.store_last_row[3][2]``), 17.8 ps
+   * - wire length, router violations
+     - 861,293 um, 0
+     - 871,418 um, 0
+   * - DRC
+     - 0 on 108 of 540 windows
+     - 0 on 108 of 540 windows
+   * - coverage, mutants
+     - 100% and 99.8%; 30 of 30 and 18 of 20
+     - 100% and 99.8% (557 of 558 branches); 30 of 30 and 18 of 20
+
+Disturbance, from sign-off's ``frozen`` figures: 197 cells added, none removed, 7 resized, 13 moved, 499 nets rerouted.
+The 13 moved cells are base cells shifted by one or two sites (54 to 108 nm) where the repair's sizing needed room:
+ten beside the register file on the south edge (three of its registers and a hold buffer among them), and three at
+160 to 168 um in the north (two AO32 cells and a hold buffer). The ECO stage itself moved none, since it locks every
+base cell around its legalisation.

@@ -1,5 +1,5 @@
-Mutants of another draw (seed 7)
-================================
+Sign-off's second draw (seed 7): mutants and DRC windows
+=========================================================
 
 Sign-off draws its sampled points, the DRC windows among them, and its mutants from one seed. Runs F and G used the
 command's own seed 0. To check the base layout on other DRC windows, the mutant check was first run alone with seed 7
@@ -56,3 +56,19 @@ not a proof.
 No better test was found for any of the six, and the design and the draw of the whole runs are left as they are: the
 whole runs of ``make signoff`` keep seed 0, and each revision's layout is checked once more on the DRC windows of
 seed 7 (``make signoff-drc-sample``, ``make signoff-eco-drc-sample``). The probe case is not one of the committed cases.
+
+DRC windows of seed 7
+---------------------
+
+``make signoff-drc-sample`` ran the DRC check alone with seed 7 on run G's GDS (commit ``05bb48a``, 4 threads, 29
+minutes):
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 1765 s
+            note: the deck ran on 108 of the die's 540 windows; --seed draws others
+            note: 99080 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Run G's own draw (seed 0, the same as run F's) also covered 108 of the 540 windows, with 99,313 markers in 14 stock
+rules, so the two draws differ; together they cover at most 216 windows, 40% of the die. Which windows the two draws
+share was not read out.

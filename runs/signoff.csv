@@ -15,3 +15,20 @@ spce,setup_slack_ns,0.02017
 spce,synth_cells,116911
 spce,timed_endpoints,95256
 spce,wire_length_um,861293
+spce_eco,bench_cycles_per_job,32.08
+spce_eco,bench_traffic_end_ns,15335.7
+spce_eco,bench_traffic_start_ns,4166.7
+spce_eco,cell_area_um2,20681.6
+spce_eco,core_area_um2,49541
+spce_eco,die_area_um2,51510.3
+spce_eco,excepted_endpoints,340
+spce_eco,exceptions,18
+spce_eco,hold_slack_ns,0.007748
+spce_eco,max_delays_ns,0.68
+spce_eco,multicycles,8
+spce_eco,period_ns,0.68
+spce_eco,power_mw,225.343
+spce_eco,setup_slack_ns,0.020354
+spce_eco,synth_cells,117093
+spce_eco,timed_endpoints,95376
+spce_eco,wire_length_um,871418
