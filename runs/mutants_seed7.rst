@@ -69,6 +69,9 @@ minutes):
             note: the deck ran on 108 of the die's 540 windows; --seed draws others
             note: 99080 markers lie in 15 rules that stock blocks break too, and are not judged
 
+``make signoff-eco-drc-sample`` did the same on the row-clamping revision's GDS (3 threads, 40 minutes): PASS, 108 of
+540 windows, 99,434 markers in 15 stock rules.
+
 Run G's own draw (seed 0, the same as run F's) also covered 108 of the 540 windows, with 99,313 markers in 14 stock
-rules, so the two draws differ; together they cover at most 216 windows, 40% of the die. Which windows the two draws
+rules (the revision's: 99,631), so the two draws differ; together they cover at most 216 windows, 40% of the die. Which windows the two draws
 share was not read out.

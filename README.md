@@ -37,7 +37,7 @@ because the fakeram macros have typical views only.
 | SLVT share (`make check-layout`) | 25% | 16.1% | 16.1% (21,461 of 133,116 logic cells) |
 | static IR drop, VDD and VSS | 3% per rail | 1.57% and 1.78%, in the bank channels | 1.55% and 1.77%, in the bank channels |
 | power on the workload | none | 225.8 mW, 151.9 mW of it in the SRAMs | 225.3 mW, 151.9 mW of it in the SRAMs |
-| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows) | 0 (DRC on 108 of 540 windows) |
+| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, and on another 108 drawn with seed 7) | 0 (the same two draws) |
 | outline, die area | about 1.4:1, 62% at the start; die at most 51,520 um2 | 263.628 x 187.92 um core, 1.40:1, 61.5% at the start, 68.0% at the end; die 51,510 um2 | the same outline |
 | size at 8 lanes | about 117,000 cells (corrected plan) | 116,911 synthesized, 132,919 placed | 117,093 in its reference, 133,116 placed |
 | coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
