@@ -98,6 +98,10 @@ unchecked. The table lists the records in the order in which they were made.
      - sign-off
      - a second draw (seed 7) of mutants and DRC windows
      - DRC 0 on another 108 windows; the base's mutants 25 of 30 (bar 26), six survivors that no input shows
+   * - ``release_1_0.rst``
+     - release
+     - ``make signoff`` from a clean clone of commit ``5f77cb8``
+     - 18 of 18 steps in 2 h 58 min; SIGNOFF PASS for ``spce`` and ``spce_eco``; both final DEFs rebuilt bit for bit
 
 ``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run G's sign-off run,
 those of ``spce_eco`` from the revision's, and later runs are held to its figures. It is not edited by hand.

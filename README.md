@@ -17,15 +17,24 @@ outlined regions are the floorplan's placement regions of the cost unit and sele
 generator, which hold only fill (see What is open). `doc/images/layout_eco.png` shows the revision, with the 182 cells of
 its ECO stage in red, in the room beside the window address generator and beside the register file.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit `5f77cb8`. One `make signoff THREADS=8` from a clean clone of it rebuilt both revisions from the
+RTL to GDS and passed all 18 of its steps in 2 h 58 min: **SIGNOFF PASS** for `spce` (28 checks) and for `spce_eco`
+(29 checks), both modes at SS, TT and FF, the DRC of each layout on a second draw of windows (seed 7), every own check of
+both revisions, the equivalence runs (the base's final netlist, and the revision's own synthesis, each against its RTL)
+and the hand-off views of both (`runs/release_1_0.rst`).
+It rebuilt run G's final DEF and the revision's bit for bit.
+
 Targets and results
 -------------------
 
-The base is run G (commit `74783fe` for its layout), signed off by a whole `signoff run signoff/spce.toml --record`
-(`runs/signoff_run_g.rst`). The row-clamping revision is the ECO of `eco/row_clamp.tcl` on run G, signed off by a
-whole `signoff run signoff/spce_eco.toml --record` with the configuration of commit `911f814` (`runs/eco_row_clamp.rst`).
-Both layouts were also checked on the DRC windows of a second draw (`runs/mutants_seed7.rst`). Figures are at the slow
-corner (SS, 0.63 V, 100 C) unless the row says otherwise, and every figure that involves the SRAMs is an estimate,
-because the fakeram macros have typical views only.
+The figures are those of the release run, which equal those of the two revisions' earlier sign-off runs: run G for
+the base (layout commit `74783fe`, `runs/signoff_run_g.rst`) and the ECO of `eco/row_clamp.tcl` on run G for the
+row-clamping revision (`runs/eco_row_clamp.rst`), recorded in `runs/signoff.csv`. Figures are at the slow corner (SS,
+0.63 V, 100 C) unless the row says otherwise, and every figure that involves the SRAMs is an estimate, because the
+fakeram macros have typical views only.
 
 | target | limit | base (run G) | row-clamping revision |
 |---|---|---|---|
@@ -43,7 +52,7 @@ because the fakeram macros have typical views only.
 | coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | ECO disturbance | at most 200 cells added, 600 moved | | 197 added (182 and 15 of the repair), 7 resized, 13 moved by a site or two |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks (release 1.0) | SIGNOFF PASS, 29 checks (release 1.0) |
 
 The requirements estimate the block at about 82,000 placed instances. The trial synthesis at 8 lanes gave about
 117,000 cells, and 4 lanes save only 23,500 of them while missing both 8K60 and the 64-cycle bound on pass 1, so the
@@ -77,11 +86,6 @@ What is closed
 What is open
 ------------
 
-- Release 1.0 is not made yet. It needs one `make signoff` from a clean checkout of one commit that rebuilds both
-  revisions to GDS and passes both sign-off configurations and every own check, with each layout also checked on the
-  DRC windows of seed 7 (about four and a half hours). The figures above come from separate runs of the two
-  configurations on the same databases; a clean build at 4 threads (the CI dry run of commit `203b5e3`) reproduced
-  run G's final DEF bit for bit.
 - The revision's final netlist is compared with the patched RTL only by sign-off's `rtl` check, which proves most
   points and rests the rest on random cycles. The equivalence tool proves the patched RTL's own synthesis equal to the
   patched RTL, but ends INCONCLUSIVE on the ECO's netlist and on its gate-level reference, which sign-off's `equiv`
@@ -118,7 +122,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the base layout through GDS, the floorplan, layout and clock checks, the scan and reset simulations, the early sign-off check and equivalence |
-| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence and the hand-off views; about four and a half hours |
+| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence and the hand-off views; 2 h 58 min at 8 threads for release 1.0 |
 | `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
 | `make build/spce/eco_final/spce.odb` | the row-clamping revision: the ECO, repair and final stages on the base's closed database |
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
