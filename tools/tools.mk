@@ -69,6 +69,14 @@ define run_reference
 	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 endef
 
+# $(call write_revision_hints,BASE_STAGES,REVISION_STAGES,OUT,KEEP_UNITS,LOG): the middle netlists and ladder that
+# guide eqcheck from the patched RTL to the revision's layout netlist, made from the inner stages (--stages) of the
+# base's and the patched RTL's syntheses by eco_hints.py.
+define write_revision_hints
+	@echo "hints: $3 from $1 and $2, log in $5"
+	@python3 tools/eco_hints.py $1 $2 $3 $4 > $5 2>&1 || { tail -20 $5; exit 1; }
+endef
+
 # Scan outputs come off a copy of the netlist too, as plain wires; a netlist without the port fails.
 define remove_scan_outputs
 	@echo "netlist: $1 without scan_out, into $2"
