@@ -369,10 +369,13 @@ $(EQ_NETLIST): $(call stage_db,$(LAST_STAGE))
 	$(call write_layout_netlist,$<,$@)
 endif
 
+# The hints are the synthesis's inner stages; the revision's recipe writes its own (EQ_STAGES).
+EQ_STAGES = cp -rl $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+
 define equivalence_recipe
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/job.yaml
 	mkdir -p $(EQ_DIR)/in
-	cp -rl $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(EQ_STAGES)
 	$(call remove_scan_outputs,$(EQ_NETLIST),$(EQ_DIR)/in/net.v)
 	$(run_reference)
 	$(write_equivalence_job)
@@ -382,19 +385,25 @@ endef
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence_recipe)
 
-# The revision's netlists against its patched RTL
-# The ECO's netlist is the base's with the change added cell by cell, and its gate-level reference (make
-# eco-reference) keeps the base synthesis's structure; sign-off's equiv check pairs the two register by register, and
-# its rtl check compares the ECO's netlist with the patched RTL. The equivalence tool finds no relation between the
-# registers of either netlist and the patched RTL's within its budget (the run record "Row-clamping ECO"), so here it
-# proves the patched RTL's own synthesis against the patched RTL, with that synthesis's hints.
+# The revision's layout netlist against its patched RTL
+# The ECO's netlist is the base layout's with the change added cell by cell. The hints that guide the proof are the
+# base synthesis's inner stages with the changed registers' logic taken from the patched RTL's own synthesis, except
+# in the units that the change leaves alone and whose arithmetic the two syntheses build differently (ECO_HINT_KEEP);
+# there the hints keep the base's structure, which the revision's layout inherits. Sign-off's equiv check pairs the
+# netlist with its gate-level reference (make eco-reference) register by register.
 EQ_DIR_ECO := $(BUILD)/equivalence_eco
+EQ_NETLIST_ECO := $(EQ_DIR_ECO)/eco_final.v
+ECO_HINT_KEEP := u_lanes,u_cost,u_src_buffer
+
+$(EQ_NETLIST_ECO): $(call stage_db,eco_final)
+	@mkdir -p $(EQ_DIR_ECO)
+	$(call write_layout_netlist,$<,$@)
 
 equivalence-eco: private EQ_DIR := $(EQ_DIR_ECO)
-equivalence-eco: private EQ_NETLIST := $(ECO_SYNTH_NETLIST)
-equivalence-eco: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+equivalence-eco: private EQ_NETLIST := $(EQ_NETLIST_ECO)
 equivalence-eco: private RTL_FILES := $(ECO_RTL_FILES)
-equivalence-eco: $(ECO_SYNTH_NETLIST)
+equivalence-eco: private EQ_STAGES = $(call write_revision_hints,$(SYNTH_DIR)/stages,$(ECO_SYNTH_DIR)/stages,$(EQ_DIR_ECO)/in/stages,$(ECO_HINT_KEEP),$(EQ_DIR_ECO)/hints.log)
+equivalence-eco: $(EQ_NETLIST_ECO) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
 	$(equivalence_recipe)
 
 # Sign-off

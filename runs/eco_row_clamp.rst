@@ -3,7 +3,7 @@ Row-clamping ECO
 
 The row-clamping revision is made on run G, the signed-off base, by ``eco/row_clamp.tcl`` in the ECO stage, then
 repaired in ``eco_repair`` and written out in ``eco_final``. The RTL change is ``eco/rtl.patch``. This record gives the bill of
-cells, the three designs that led to it, the timing before and after, and the equivalence proof.
+cells, the three designs that led to it, the timing before and after, and the equivalence proofs.
 
 The address path before the change
 ----------------------------------
@@ -142,7 +142,7 @@ chains), ``make check-clock-eco``, ``make scan-sim-eco`` and ``make reset-sim-ec
 Equivalence
 -----------
 
-The change is proved in three links, each by a different run:
+The change is proved by three runs:
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,10 @@ The change is proved in three links, each by a different run:
    * - what is compared
      - run
      - result
+   * - the ECO's final netlist against the patched RTL
+     - the equivalence tool (``make equivalence-eco``), with hints made from both syntheses (below)
+     - EQUIVALENT, 97 s at 8 threads, on the release's revision layout (``build/spce/eco_final``, identical to release
+       1.0's), after release 1.0
    * - the ECO's final netlist against its gate-level reference: the base synthesis netlist with the logic section of
        ``eco/row_clamp.tcl`` applied (``make eco-reference``, ``eco/row_clamp_netlist.tcl``; 182 cells, the 30
        registers as plain flip-flops on the clock port)
@@ -158,23 +162,67 @@ The change is proved in three links, each by a different run:
    * - the ECO's final netlist against the patched RTL
      - sign-off's ``rtl`` on ``signoff/spce_eco.toml``: proof, and random cycles where it is incomplete
      - see the sign-off run below
-   * - the patched RTL's own synthesis against the patched RTL
-     - the equivalence tool (``make equivalence-eco``), with that synthesis's hints
-     - EQUIVALENT, in about a minute
 
 The reference was needed because sign-off's ``equiv`` with the patched RTL's own synthesis as its synthesized netlist
 left 198 of 22,819 registers undecided, all in the cost unit (``loss_9``, ``ratio_7``, ``diff_square_3``): the two
 syntheses build the cost unit's multipliers and squares differently, and the check's SAT budget does not bridge them.
 The reference keeps the base synthesis's structure, which the ECO's layout inherits.
 
-The equivalence tool did not end on either netlist of the base lineage against the patched RTL. With the base
-synthesis's hints, the reference was INCONCLUSIVE after its budget of 1,800 s with 535 compare points open (commit
-``911f814``). On the ECO's final netlist, with the hints of the base synthesis, of the revision's, or of both, and with
-or without the reset named, the tool found no relation between the registers within 30 to 40 minutes and answered
-INCONCLUSIVE, each time at the APB read data crossing into ``pclk``. An earlier ECO netlist with the core reset's
-polarity taken the wrong way round was found NOT-EQUIVALENT in 9 minutes, at a window macro's address. The testbench
-runs ``apb``, ``clamp`` and ``reset_core`` passed on the ECO's netlist in the simulator, four-state and with the kit's
-cell models, and sign-off's ``gatesim`` runs all 12 runs on the reference and on the final netlist.
+The equivalence tool is guided from the RTL to a netlist by the middle netlists of its synthesis's inner stages and
+by their ladder, the fate of each register. Neither synthesis's stages fit the ECO's netlist. The runs that showed why
+(job files as ``make equivalence-eco`` writes them, but at 7 threads and a budget of 2,700 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - hints
+     - result
+   * - the ECO's final netlist
+     - the base synthesis's stages, with the 30 new registers added to its ladder
+     - INCONCLUSIVE after 902 s: the hints left 47,676 points open (the base's stages lack the change), and no relation
+       between the registers was found
+   * - the reference
+     - the same
+     - INCONCLUSIVE after 2,687 s: the hints left the same 47,676 points open, and 430 points stayed undecided, the
+       first in lane 0's accumulator
+   * - the ECO's final netlist
+     - the patched RTL's synthesis's stages, with the base's instance names for ``row_in_line`` (which the patched
+       RTL gives an enable, so that its synthesis names it ``$_DFFE_PP_``)
+     - INCONCLUSIVE after 1,995 s: the hints left only 52 points open, all in ``u_cost.loss_9``, the loss product that
+       the two syntheses build differently
+   * - the ECO's final netlist
+     - both stage folders at once
+     - INCONCLUSIVE after 874 s: the middle netlists were refused (a name given twice), and the ladder alone left
+       47,676 points open
+   * - the ECO's final netlist
+     - the patched RTL's synthesis's stage folder with its three middle netlists replaced as below
+     - INCONCLUSIVE after 2,024 s, with the same 52 points open as with that folder unchanged: the ladder also uses
+       the other stages that it lists (``read.v`` to ``sized.v``, the patched synthesis's) where they are present, as
+       the report's list of stages left out shows where they are not
+   * - the ECO's final netlist
+     - the three middle netlists as below, with ``hints.lec`` and the ladder only
+     - EQUIVALENT in 81 s
+
+``tools/eco_hints.py`` writes those hints. For each middle netlist that ``hints.lec`` names (``cells``, ``adders``,
+``mapped``) it reads both syntheses' netlist bit by bit, hashes the logic cone of every register input, macro input and
+output port, and takes the base's netlist with the cones that differ replaced by the patched synthesis's, except for
+the registers of the units that the change leaves alone and whose arithmetic the two syntheses build differently
+(``ECO_HINT_KEEP``: ``u_lanes``, ``u_cost``, ``u_src_buffer``), which keep the base's. In the ``mapped`` netlist that
+takes 288 register inputs (data, enable and clock pins) of 227 registers, 30 of them new: 141 inputs in the register
+file, 70 in the APB bridge, 48 in job control, 11 each in the window address generator and the selector, and 7 in the
+reference buffer (``build/spce/equivalence_eco/hints.log``). The ladder is the
+patched synthesis's, with the base's instance names for the registers that the base has. The tool believes nothing in
+the hints, so a wrong splice can only leave the proof open.
+
+An ECO netlist with one wrong connection, bit 0 of the read data taking bit 2 of ``HEIGHT`` (``eco_rdata0``), was
+run with the same hints and job (7 threads): INCONCLUSIVE (exit 2) after 891 s. The hints left one point open,
+``u_regs.apb_rdata[0]``, the register that the wrong connection feeds, and the search found no relation; the tool gave
+no counterexample. ``make equivalence-eco`` fails on such a netlist, since only exit 0 passes. An earlier ECO netlist
+with the core reset's polarity taken the wrong way round was found NOT-EQUIVALENT in 9 minutes, at a window macro's
+address. The testbench runs ``apb``, ``clamp``
+and ``reset_core`` passed on the ECO's netlist in the simulator, four-state and with the kit's cell models, and
+sign-off's ``gatesim`` runs all 12 runs on the reference and on the final netlist.
 
 Sign-off of the revision
 ------------------------

@@ -51,6 +51,11 @@ The lock check is not applicable outside the project's workspace, where the clon
 run G's final DEF and the revision's bit for bit (the same SHA-256 as the databases of the separate sign-off runs), and
 its sign-off figures equal theirs in every value but the simulator's run time, so the README's table holds for this run.
 
+At release 1.0, ``equivalence-eco`` proved the patched RTL's own synthesis against the patched RTL. After the release,
+the step was changed to prove the revision's final netlist itself against the patched RTL, with hints made from both
+syntheses, and passes on the same layout (run record "Row-clamping ECO", section Equivalence); the release's run of
+``make signoff`` did not include that proof.
+
 DRC windows
 -----------
 

@@ -25,7 +25,9 @@ RTL to GDS and passed all 18 of its steps in 2 h 58 min: **SIGNOFF PASS** for `s
 (29 checks), both modes at SS, TT and FF, the DRC of each layout on a second draw of windows (seed 7), every own check of
 both revisions, the equivalence runs (the base's final netlist, and the revision's own synthesis, each against its RTL)
 and the hand-off views of both (`runs/release_1_0.rst`).
-It rebuilt run G's final DEF and the revision's bit for bit.
+It rebuilt run G's final DEF and the revision's bit for bit. After the release, `make equivalence-eco` was changed to
+prove the revision's final netlist itself equal to the patched RTL, and does so on the release's revision layout
+(What is closed).
 
 Targets and results
 -------------------
@@ -78,6 +80,12 @@ What is closed
   and the ECO stage on the routed base with its repair and final stages.
 - The port budgets count from the mean clock arrival at the registers, and the integration notes hand the chip the
   clock-pin insertion delay of each revision (design review S3).
+- Equivalence: the equivalence tool proves the base's final netlist equal to the RTL (`make equivalence`) and the
+  revision's final netlist equal to the patched RTL (`make equivalence-eco`: EQUIVALENT in 97 s on the release's
+  revision layout). The revision's proof is guided by hints made from both syntheses (`tools/eco_hints.py`): the base
+  synthesis's middle netlists with the changed registers' logic taken from the patched RTL's synthesis. Sign-off's
+  `equiv` pairs the revision's netlist with its gate-level reference register by register, and its `rtl` check
+  passes on both revisions (`runs/eco_row_clamp.rst`).
 - The project's own checks, each failing on its bad case: `make check-floorplan`, `make check-layout`,
   `make check-clock`, `make scan-sim` and `make reset-sim` on the base, and `make check-eco` (macros, M8 and M9 grid and
   clock tree as in the base, every new register on a base leaf and in a chain), `make check-clock-eco`,
@@ -86,10 +94,6 @@ What is closed
 What is open
 ------------
 
-- The revision's final netlist is compared with the patched RTL only by sign-off's `rtl` check, which proves most
-  points and rests the rest on random cycles. The equivalence tool proves the patched RTL's own synthesis equal to the
-  patched RTL, but ends INCONCLUSIVE on the ECO's netlist and on its gate-level reference, which sign-off's `equiv`
-  check pairs with the ECO's netlist (`runs/eco_row_clamp.rst`).
 - Mutants drawn with seed 7 leave six survivors in the base (25 of 30 caught against the bar of 26; 19 of 20 in
   control logic) that no committed or probe input shows: three open clock gates, an APB capture that a legal bus cannot
   reveal, and two table entries of lane 2 for offsets that, by the tables, the lane never gets. The whole runs keep seed 0 (`runs/mutants_seed7.rst`).
@@ -127,11 +131,11 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | `make build/spce/eco_final/spce.odb` | the row-clamping revision: the ECO, repair and final stages on the base's closed database |
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
 | `make views`, `make views-eco` | the hand-off views of each revision |
-| `make synth`, `make equivalence`, `make equivalence-eco`, `make lint`, `make image`, `make image-eco` | synthesis, equivalence of each revision with its RTL, lint, the layout pictures |
+| `make synth`, `make equivalence`, `make equivalence-eco`, `make lint`, `make image`, `make image-eco` | synthesis, equivalence of each revision's final netlist with its RTL, lint, the layout pictures |
 | `python3 model/gen_cases.py` | the test cases, from the reference model |
 
 The ECO and its equivalence run in `make signoff` only. CI took 26 minutes in its dry run of commit `203b5e3` at 4
-threads; the ECO stages (about 8 minutes, most of it the GDS merge), the revision's synthesis, reference and
-equivalence (about 3) would take it to about 37, against the aim of 30. `build/` can be a link to a folder outside the checkout. A stage is redone when the content of its inputs
+threads; the ECO stages (about 8 minutes, most of it the GDS merge), the revision's synthesis, reference, hints and
+equivalence (about 7) would take it to about 41, against the aim of 30. `build/` can be a link to a folder outside the checkout. A stage is redone when the content of its inputs
 changes. Open items stand in `signoff/pending` with their figures, and every run that decided something has a record in
 `runs/`. The design is flat, so each sign-off run is also its flat timing across the hierarchy.
