@@ -43,5 +43,6 @@ set edit {
   # Hold and setup
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup
+  update_region_groups
 }
 source [file join [file dirname [info script]] incremental.tcl]

@@ -48,7 +48,12 @@ set sums_channel 10.0
 set pair_gap 2.0
 set stack_gap 0.96
 set ctu_to_banks 14.04
-set east_band 70.0
+
+# Placement regions, by the names of the registers, clock gates, macros and output ports whose cones they hold
+set regions {
+  window_address {u_window_addr.*}
+  cost_select {u_cost.* u_select.* u_regs.u_lambda* res_*}
+}
 
 # Pins
 set pin_layer_horizontal M6

@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
   set middle [expr {[llength $xs] / 2}]
   $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
 }
+update_region_groups
 detailed_placement
 
 # Tree from the clock port at the southwest corner
@@ -62,6 +63,7 @@ report_clock_skew > [file join $report_dir skew.rpt]
 # Timing repair behind the tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+update_region_groups
 detailed_placement
 check_placement
 

@@ -163,11 +163,11 @@ foreach inst $macros {
 # Rows stay clear of every macro by its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Window address generator and room for the row clamp
-# The generator drives the read address of all sixteen banks, so it is kept under the middle of the north row.
-# A soft blockage inside its region keeps room free for the row-clamping change.
+# Room for the row clamp
+# The room lies under the middle of the north row, beside the window address generator, which drives the read
+# address of all sixteen banks. A soft blockage keeps it free at global placement, and the placement stage turns it
+# into hard ones between the taps.
 set middle_x [expr {$row_x0 + 2 * $pair_pitch - $pair_gap / 2.0}]
-set address_box [list [expr {$middle_x - 30.0}] [expr {$row_y0 - 24.0}] [expr {$middle_x + 30.0}] [expr {$row_y0 - $macro_halo}]]
 set clamp_box [list [expr {$middle_x - 10.0}] [expr {$row_y0 - 14.0}] [expr {$middle_x + 10.0}] [expr {$row_y0 - $macro_halo}]]
 create_blockage -region $clamp_box -soft
 
@@ -176,37 +176,65 @@ create_blockage -region $clamp_box -soft
 set tech [ord::get_db_tech]
 odb::dbObstruction_create $block [$tech findLayer M2] {*}[lmap value $clamp_box {expr {round($value * $dbu)}}]
 
-# Keeps the registers of some units in a box; their logic follows them at placement
-proc keep_in_region {name box patterns} {
-  global block dbu
-  set members {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        break
-      }
-    }
+# Region members and the core's density
+# Flops are counted as the scan flops that replace them at placement.
+proc placed_area {master} {
+  global dbu
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
   }
-  if {[llength $members] == 0} {
-    error "no cells match $patterns for the region $name"
+  expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+set members [region_members $block]
+set placed_cells 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set placed_cells [expr {$placed_cells + [placed_area [$inst getMaster]]}]
   }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set clamp_area [expr {([lindex $clamp_box 2] - [lindex $clamp_box 0]) * ([lindex $clamp_box 3] - [lindex $clamp_box 1])}]
+set core_density [expr {$placed_cells / ($row_area - $clamp_area)}]
+dict for {name insts} $members {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + [placed_area [$inst getMaster]]}]
+  }
+  set member_area($name) $area
+}
+
+# Window address region: the room and rows below it for the generator's own cells
+set rows [expr {int(ceil($member_area(window_address) / $core_density / 20.0 / $row_height))}]
+set address_box [list [lindex $clamp_box 0] [expr {[lindex $clamp_box 1] - $rows * $row_height}] \
+  [lindex $clamp_box 2] [lindex $clamp_box 3]]
+
+# East band of the cost unit and selector, beside the lambda macro and the result pins
+# The band runs from the south edge to the bank row's halo, as wide as its members need at the core's density, with
+# the lambda macro and its halo on top.
+set band_height [expr {$row_y0 - $macro_halo - $core_y0}]
+set lambda_area [expr {($lambda_width + 2 * $macro_halo) * ($lambda_height + 2 * $macro_halo)}]
+set band_width [expr {($member_area(cost_select) / $core_density + $lambda_area) / $band_height}]
+set band_width [expr {ceil($band_width / (20 * $site_width)) * 20 * $site_width}]
+set east_box [list [expr {$core_x1 - $band_width}] $core_y0 $core_x1 [expr {$row_y0 - $macro_halo}]]
+
+# Regions are fences: only a group's members may stand inside.
+foreach {name box} [list window_address $address_box cost_select $east_box] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
+  foreach inst [dict get $members $name] {
     $group addInst $inst
   }
-  puts [format "floorplan: %d cells in %s, %.1f %.1f %.1f %.1f" [llength $members] $name {*}$box]
+  set box_area [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+  puts [format "floorplan: region %s, %d cells of %.1f um2 in %.2f %.2f %.2f %.2f (%.1f um2)" $name \
+    [llength [dict get $members $name]] $member_area($name) {*}$box $box_area]
+  lappend region_figures $name [list cells [llength [dict get $members $name]] area $member_area($name) box $box]
 }
-
-keep_in_region window_address $address_box {u_window_addr?*}
-
-# Cost unit and selector
-# They gather the lanes' results and drive the result pins, so they are kept in the east band beside the lambda
-# macro and the result pins, as the data flows.
-set east_box [list [expr {$core_x1 - $east_band}] $core_y0 $core_x1 [expr {$row_y0 - $macro_halo}]]
-keep_in_region cost_select $east_box {u_cost?* u_select?*}
+puts [format "floorplan: core density %.3f (%.1f um2 of cells on %.1f um2 of rows)" $core_density $placed_cells $row_area]
 
 # Pins by interface edge
 # The clock enters at the southwest corner, where the chip's spine ends.
@@ -239,7 +267,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Figures for the floorplan check
 set report [open [file join $build_dir $stage floorplan.rpt] w]
 puts $report [list cell_area $cell_area macro_area $macro_area core_width [expr {$core_x1 - $core_x0}] \
-  core_height [expr {$core_y1 - $core_y0}] bank_channel $bank_channel]
+  core_height [expr {$core_y1 - $core_y0}] bank_channel $bank_channel core_density $core_density regions $region_figures]
 close $report
 
 write_db [file join $build_dir $stage $design.odb]

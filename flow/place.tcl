@@ -13,6 +13,41 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 global_connect
 
+# Room for the row clamp
+# The legaliser honours only hard blockages, and one over a tap fails the placement check. So the floorplan's soft
+# blockage gives way to a hard one on each stretch of row between the taps, which keeps every base cell out of the
+# room through detailed placement.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set room [$blockage getBBox]
+    set room [list [$room xMin] [$room yMin] [$room xMax] [$room yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+lassign $room room_x0 room_y0 room_x1 room_y1
+set stretches 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $room_y0 || [$box yMax] > $room_y1 || [$box xMax] <= $room_x0 || [$box xMin] >= $room_x1} {
+    continue
+  }
+  set edges [list $room_x0]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isFixed] && [$cell yMin] == [$box yMin] && [$cell xMax] > $room_x0 && [$cell xMin] < $room_x1} {
+      lappend edges [$cell xMin] [$cell xMax]
+    }
+  }
+  lappend edges $room_x1
+  foreach {from to} [lsort -integer $edges] {
+    if {$to > $from} {
+      odb::dbBlockage_create $block $from [$box yMin] $to [$box yMax]
+      incr stretches
+    }
+  }
+}
+puts "place: room for the row clamp kept by $stretches hard blockages"
+
 # Scan flops
 # Every flop becomes a mux-scan flop of the same drive and threshold voltage, under its own name.
 # SDFH has only QN, as DFFHQN, so the swap keeps the logic.
@@ -27,6 +62,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -39,6 +75,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   lappend scan_flops $scan_inst
 }
 global_connect
@@ -215,10 +254,12 @@ while {$removed > 0} {
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+update_region_groups
 detailed_placement
 
 # Timing repair at placement
 repair_timing -setup
+update_region_groups
 detailed_placement
 improve_placement
 check_placement

@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+update_region_groups
 detailed_placement
 check_placement
 global_route -start_incremental

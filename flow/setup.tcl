@@ -47,6 +47,9 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer M5
 
+# Region members, for the stages that add or remove cells
+source [file join [file dirname [info script]] regions.tcl]
+
 # Settings of the layout tool beyond OpenROAD's commands, from the file that SPCE_LAYOUT_HOOKS names.
 # It may define stage_reports, which every stage calls after its own reports.
 if {[info exists ::env(SPCE_LAYOUT_HOOKS)]} {

@@ -151,29 +151,9 @@ foreach row [$block getRows] {
 }
 judge halos/rows [expr {$intruders == 0}] "$intruders rows inside a $macro_halo um halo"
 
-# Room for the row clamp: a soft blockage under the north row with little placed in it
-set clamp_boxes {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend clamp_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  }
-}
-judge keepout/clamp_room [expr {[llength $clamp_boxes] == 1}] "[llength $clamp_boxes] soft blockages"
-foreach room $clamp_boxes {
-  lassign $room x0 y0 x1 y1
-  set used 0.0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set cell [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] && [overlaps $cell $room]} {
-      set used [expr {$used + [microns [$box dx]] * [microns [$box dy]]}]
-    }
-  }
-  set room_area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  judge keepout/clamp_free [expr {$used <= 0.4 * $room_area && $y1 > $core_y1 - 70.0}] \
-    [format "%.0f of %.0f um2 used under the north row" $used $room_area]
-}
+# Regions and the room for the row clamp
+source [file join [file dirname [info script]] region_check.tcl]
+judge_regions {members regions/members density regions/density room keepout/clamp_free}
 
 # Pins by edge
 set edges {ref_* top job_* left src_* left res_* right apb_* bottom clk bottom rst_n bottom pclk bottom presetn bottom scan_* bottom}

@@ -2,7 +2,7 @@
 # CHECK_DB: the routed .odb (default build/spce/final/spce.odb), CHECK_SPEF: its parasitics (default beside it),
 # CHECK_DRC: the router's report (default build/spce/close/drc.rpt), CHECK_PENDING: the open items,
 # CHECK_OUT: a folder for the reports, CHECK_EDIT: a script applied first, for tests, CHECK_SDC: constraints read
-# after the flow's, such as the row-clamping revision's.
+# after the flow's, such as the row-clamping revision's, CHECK_ROOM: 0 where the room for the row clamp is filled.
 source [file join [file dirname [info script]] .. flow config.tcl]
 set_thread_count $thread_count
 
@@ -114,6 +114,15 @@ foreach inst [$block getInsts] {
 }
 judge layout_macros [expr {$macro_count > 0 && [llength $astray] == 0}] \
   "$macro_count macros, [llength $astray] unplaced or outside the core[first_few $astray]"
+
+# Regions and the room for the row clamp
+# The revision has filled the room, so its check leaves the room out (CHECK_ROOM 0).
+source [file join [file dirname [info script]] region_check.tcl]
+set region_items {members layout_region_members density layout_region_density}
+if {[setting CHECK_ROOM 1]} {
+  lappend region_items room layout_clamp_room
+}
+judge_regions $region_items
 
 # Utilization against the outline
 # The core must be the frozen outline once config.tcl gives it, and the final cells, taps and macros must leave

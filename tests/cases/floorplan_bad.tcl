@@ -1,5 +1,5 @@
-# Faults for the floorplan check: a bank turned away from its channel, a reference pin on the south edge
-# and a chain cut between two registers. Each must fail its own check.
+# Faults for the floorplan check: a bank turned away from its channel, a reference pin on the south edge,
+# a chain cut between two registers, a region member outside and a cell in the room. Each must fail its own check.
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -36,6 +36,21 @@ foreach inst [$block getInsts] {
     }
   }
   if {$cut} {
+    break
+  }
+}
+
+# A cost-unit register moved out of its region, and a logic cell into the room for the row clamp
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_cost.*} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}] [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    break
+  }
+}
+set room [[lindex [[ord::get_db_block] getBlockages] 0] getBBox]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match NOR2* [[$inst getMaster] getName]]} {
+    $inst setLocation [$room xMin] [$room yMin]
     break
   }
 }

@@ -61,3 +61,18 @@ foreach inst [$block getInsts] {
 # The core's south edge raised by a fifth of its height, below the macros, so the cells crowd it
 set core [$block getCoreArea]
 $block setCoreArea [odb::new_Rect [$core xMin] [expr {[$core yMin] + [$core dy] / 5}] [$core xMax] [$core yMax]]
+
+# A cost-unit register moved out of its region, and a logic cell into the room for the row clamp
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_cost.*} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}] [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    break
+  }
+}
+set room [[lindex [[ord::get_db_block] getBlockages] 0] getBBox]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match NOR2* [[$inst getMaster] getName]]} {
+    $inst setLocation [$room xMin] [$room yMin]
+    break
+  }
+}
