@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
+.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock check-clock-trial report-paths scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
 	eco-source eco-synth eco-reference check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco \
 	signoff-drc-sample signoff-eco-drc-sample
 all: synth
@@ -77,7 +77,7 @@ previous_eco := close
 inputs_close := flow/incremental.tcl
 inputs_eco := flow/incremental.tcl
 inputs_final := flow/merge_gds.py
-FLOW_SHARED := flow/config.tcl flow/setup.tcl
+FLOW_SHARED := flow/config.tcl flow/setup.tcl flow/regions.tcl
 stage_db = $(BUILD)/$1/$(DESIGN).odb
 stage_input = $(if $(previous_$1),$(call stage_db,$(previous_$1)),$(SYNTH_NETLIST))
 
@@ -174,7 +174,7 @@ LAYOUT_FAULTS := tests/cases/layout_bad.tcl
 LAYOUT_CHECK_STAGE ?= $(LAST_STAGE)
 LAYOUT_CHECK_DB := $(if $(LAYOUT_CHECK_STAGE),$(call stage_db,$(LAYOUT_CHECK_STAGE)))
 LAYOUT_CHECK_SETTINGS = CHECK_DRC=$(BUILD)/$(if $(filter eco eco_final,$(LAYOUT_CHECK_STAGE)),eco_repair,close)/drc.rpt \
-	$(if $(filter eco eco_final,$(LAYOUT_CHECK_STAGE)),CHECK_SDC=eco/row_clamp.sdc)
+	$(if $(filter eco eco_final,$(LAYOUT_CHECK_STAGE)),CHECK_SDC=eco/row_clamp.sdc CHECK_ROOM=0)
 
 # $(call expect_failure,NAME,LOG): the check of LOG must have ended with exit 1 and its own count of failures.
 define expect_failure
@@ -214,7 +214,7 @@ define clock_check
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; for view in $(CLOCK_VIEWS); do \
 	  mode=$${view%/*}; corner=$${view#*/}; \
-	  $(call run_layout_check,$(CLOCK_CHECK),$<,,$(CHECK_DIR)/clock_$${mode}_$${corner}.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner) \
+	  $(call run_layout_check,$(CLOCK_CHECK),$<,,$(CHECK_DIR)/clock_$${mode}_$${corner}.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CLOCK_CHECK_SETTINGS)) \
 	    || failed=1; \
 	done; test $$failed -eq 0
 	@status=0; $(call run_layout_check,$(CLOCK_CHECK),$<,$(CLOCK_FAULTS),$(CHECK_DIR)/clock_bad.log,CHECK_MODE=func CHECK_CORNER=slow) \
@@ -223,6 +223,21 @@ endef
 
 check-clock: $(call stage_db,final)
 	$(clock_check)
+
+# The clock stage's trial tree, judged on the placement's wire estimate before anything is routed
+check-clock-trial: private CHECK_DIR := $(BUILD)/checks_trial
+check-clock-trial: private CLOCK_CHECK_SETTINGS := CHECK_ESTIMATE=1
+check-clock-trial: $(call stage_db,cts)
+	$(clock_check)
+
+# Worst setup paths into, out of and inside the east band, at placement, on the trial tree and routed
+PATH_REPORT := scripts/report_paths.tcl
+report-paths: $(call stage_db,final)
+	@mkdir -p $(CHECK_DIR)
+	$(call run_layout_script,$(PATH_REPORT),$(CHECK_DIR)/paths_place.log,CHECK_DB=$(call stage_db,place) CHECK_OUT=$(CHECK_DIR)/paths_place.rpt)
+	$(call run_layout_script,$(PATH_REPORT),$(CHECK_DIR)/paths_cts.log,CHECK_DB=$(call stage_db,cts) CHECK_OUT=$(CHECK_DIR)/paths_cts.rpt)
+	$(call run_layout_script,$(PATH_REPORT),$(CHECK_DIR)/paths_final.log,CHECK_DB=$(call stage_db,final) CHECK_OUT=$(CHECK_DIR)/paths_final.rpt)
+	@cat $(CHECK_DIR)/paths_place.rpt $(CHECK_DIR)/paths_cts.rpt $(CHECK_DIR)/paths_final.rpt
 
 # The revision's checks write beside the base's, in folders of their own.
 check-clock-eco: private CHECK_DIR := $(BUILD)/checks_eco

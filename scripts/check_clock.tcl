@@ -1,7 +1,8 @@
 # Clock insertion delay and skew of the routed layout, at one corner in one mode
 # CHECK_DB: the routed .odb (default build/spce/final/spce.odb), CHECK_SPEF: its parasitics (default beside it),
 # CHECK_CORNER: slow or fast, CHECK_MODE: func or shift, CHECK_OUT: a folder for the reports,
-# CHECK_EDIT: a script applied first, for tests.
+# CHECK_EDIT: a script applied first, for tests, CHECK_ESTIMATE: 1 to judge a stage without parasitics (a trial tree)
+# on estimated wires.
 source [file join [file dirname [info script]] .. flow config.tcl]
 set_thread_count $thread_count
 
@@ -62,7 +63,17 @@ if {$edit_script ne ""} {
 set ::port_reference pin
 read_sdc [file join $project_dir constraints spce_$mode.sdc]
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+} elseif {[setting CHECK_ESTIMATE 0]} {
+  # A trial tree before routing is judged on the placement's wire estimate, as the flow's stages see it.
+  source [file join $platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "check_clock: no [file tail $spef_file], wires estimated from the placement"
+} else {
+  error "no parasitics [file tail $spef_file]"
+}
 
 # Port slack from the clock pins
 # Printed for the chip and not judged, because the budgets count from the mean arrival at the registers and the chip
@@ -113,6 +124,45 @@ proc sink_pins {clock} {
   return [lsort -unique [concat $pins $macro_pins]]
 }
 
+# Registers that a data input reaches, or that reach a data output, through logic
+proc port_registers {block} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(scan_|rst_n$|presetn$|clk$|pclk$)} [$bterm getName]]} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set stack [list $net]
+    while {[llength $stack] > 0} {
+      set net [lindex $stack end]
+      set stack [lreplace $stack end end]
+      if {[info exists seen($forward,$net)]} {
+        continue
+      }
+      set seen($forward,$net) 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+          if {![$master isBlock] && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
+            lappend registers [$inst getName]
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend stack [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $registers
+}
 
 set report [open [file join $out_dir clock_${mode}_${corner}.rpt] w]
 puts $report "Clock arrival at the sinks, $mode mode, $process corner, nominal delay, rising edge (ps)"
@@ -157,6 +207,32 @@ foreach {clock limited} {clk 1 pclk 0} {
   }
   foreach bin [lsort -integer [dict keys $bins]] {
     puts $report [format "  %5d  %6d" $bin [dict get $bins $bin]]
+  }
+
+  # Port registers: those that an input port reaches or that reach an output port through logic, scan and
+  # resets aside
+  if {$clock eq "clk" && $mode eq "func"} {
+    set registers [port_registers [ord::get_db_block]]
+    set arrival_of [dict create]
+    foreach entry $timed {
+      dict set arrival_of [string map {\\ {}} [file dirname [lindex $entry 0]]] [lindex $entry 1]
+    }
+    set port_arrivals {}
+    foreach name [lmap name $registers {string map {\\ {}} $name}] {
+      if {[dict exists $arrival_of $name]} {
+        lappend port_arrivals [dict get $arrival_of $name]
+      }
+    }
+    if {[llength $port_arrivals] > 0} {
+      set port_arrivals [lsort -real $port_arrivals]
+      puts $report [format "port registers: %d, %.1f to %.1f, skew %.1f" [llength $port_arrivals] \
+        [lindex $port_arrivals 0] [lindex $port_arrivals end] [expr {[lindex $port_arrivals end] - [lindex $port_arrivals 0]}]]
+      puts [format "%-4s %-24s %s" info port_register_skew [format "%d port registers, %.1f to %.1f ps, skew %.1f ps" \
+        [llength $port_arrivals] [lindex $port_arrivals 0] [lindex $port_arrivals end] \
+        [expr {[lindex $port_arrivals end] - [lindex $port_arrivals 0]}]]]
+    } else {
+      judge port_registers 0 "no port register found" 0
+    }
   }
 
   set detail [format "%d sinks, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, sink slew up to %.1f ps" \
