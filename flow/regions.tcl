@@ -91,80 +91,79 @@ proc region_members {block} {
   return $members
 }
 
-# Brings every region's group up to its members, after a step that added or removed cells. Clock, scan and
-# repair buffers may lie on no cone, so a buffer or inverter whose every load is a member of one region, or a macro
-# standing in it, joins that region too.
+proc repeater_master {master} {
+  regexp {^(BUF|INV|CKINV|HB)} [$master getName]
+}
+
+proc inside_region {inst region} {
+  set place [$inst getBBox]
+  foreach box [$region getBoundaries] {
+    if {[$place xMin] >= [$box xMin] && [$place xMax] <= [$box xMax] && [$place yMin] >= [$box yMin]
+        && [$place yMax] <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Brings every region's group up to its members after a step that added or removed cells. A new register or logic
+# gate of a unit's cone joins its region wherever it stands. A new buffer or inverter joins only if the step put it
+# inside the region, together with clock and scan buffers whose every load is a member there: a repeater that the
+# repair put halfway along a net into a region must stay where it was put, or it mends nothing. Members that have
+# come to be shared with another cone leave.
 proc update_region_groups {} {
   set block [ord::get_db_block]
   set members [region_members $block]
-  set member_of [dict create]
-  dict for {region insts} $members {
-    foreach inst $insts {
-      dict set member_of $inst $region
-    }
-  }
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        set place [$inst getBBox]
-        if {[[$inst getMaster] isBlock] && [$place xMin] >= [$box xMin] && [$place xMax] <= [$box xMax]
-            && [$place yMin] >= [$box yMin] && [$place yMax] <= [$box yMax]} {
-          dict set member_of $inst [$region getName]
-        }
-      }
-    }
-  }
-
-  # Buffers outside the cones, joined from the loads up
-  set joined 1
-  while {$joined > 0} {
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $member_of $inst] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [[$inst findITerm Y] getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      set load_regions {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set load [$iterm getInst]
-          lappend load_regions [expr {[dict exists $member_of $load] ? [dict get $member_of $load] : "outside"}]
-        }
-      }
-      set load_regions [lsort -unique $load_regions]
-      if {[llength $load_regions] == 1 && $load_regions ne "outside"} {
-        dict set member_of $inst $load_regions
-        dict lappend members $load_regions $inst
-        incr joined
-      }
-    }
-  }
-
   set added 0
   set removed 0
   foreach region [$block getRegions] {
     set name [$region getName]
     set group [lindex [$region getGroups] 0]
-    set wanted [dict get $members $name]
-    foreach inst $wanted {
-      set present($inst) 1
+    foreach inst [dict get $members $name] {
+      set wanted($inst) 1
     }
     foreach inst [$group getInsts] {
-      if {![info exists present($inst)]} {
+      if {![info exists wanted($inst)] && !([repeater_master [$inst getMaster]] && [inside_region $inst $region])} {
         $group removeInst $inst
         incr removed
       }
     }
-    foreach inst $wanted {
-      if {[$inst getGroup] eq "NULL"} {
+    foreach inst [dict get $members $name] {
+      if {[$inst getGroup] eq "NULL" && (![repeater_master [$inst getMaster]] || [inside_region $inst $region])} {
         $group addInst $inst
         incr added
       }
     }
-    array unset present
+    array unset wanted
+
+    # Repeaters outside the cones, from the loads up
+    set joined 1
+    while {$joined > 0} {
+      set joined 0
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![repeater_master [$inst getMaster]] || ![inside_region $inst $region]} {
+          continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set inside 1
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [$load getGroup] ne $group
+              && !([[$load getMaster] isBlock] && [inside_region $load $region])} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          $group addInst $inst
+          incr added
+          incr joined
+        }
+      }
+    }
     puts "regions: $name holds [llength [$group getInsts]] cells"
   }
   puts "regions: $added cells joined, $removed left"

@@ -1,6 +1,8 @@
 # Placement regions and the row-clamping room, for the floorplan and layout checks
 # judge_regions NAMES: NAMES maps members, density and room to the item names of the calling check, whose judge
-# proc gives the verdicts. Without a room entry the room is not judged.
+# proc gives the verdicts. Without a room entry the room is not judged. Every register, clock gate and logic gate of
+# a region's cones must stand inside it. Buffers and inverters of the cones may stand outside, since the repair puts
+# repeaters along the nets that enter a region.
 source [file join [file dirname [info script]] .. flow regions.tcl]
 
 proc inside_box {cell box} {
@@ -27,12 +29,15 @@ proc judge_regions {names} {
     set box [lindex [$region getBoundaries] 0]
     set inside 0
     set outside {}
+    set repeaters_outside 0
     set member_area 0.0
     foreach inst [dict get $members $name] {
+      set master [$inst getMaster]
       if {[inside_box [$inst getBBox] $box]} {
         incr inside
-        set master [$inst getMaster]
         set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+      } elseif {[repeater_master $master]} {
+        incr repeaters_outside
       } else {
         lappend outside [$inst getName]
       }
@@ -66,9 +71,9 @@ proc judge_regions {names} {
     }
     set count [llength [dict get $members $name]]
     set density [expr {$row_area > 0 ? $member_area / $row_area : 0.0}]
-    set detail [format "%d of %d members inside %.2f %.2f %.2f %.2f um, %d group cells outside, %.0f um2 at %.1f %% of its rows" \
+    set detail [format "%d of %d members inside %.2f %.2f %.2f %.2f um, %d repeaters on the way in, %d group cells outside, %.0f um2 at %.1f %% of its rows" \
       $inside $count [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] \
-      [expr {[$box yMax] / $dbu}] $stray $member_area [expr {100 * $density}]]
+      [expr {[$box yMax] / $dbu}] $repeaters_outside $stray $member_area [expr {100 * $density}]]
     if {[llength $outside] > 0} {
       append detail ", outside: [join [lrange $outside 0 2] {, }][expr {[llength $outside] > 3 ? ", ..." : ""}]"
     }
