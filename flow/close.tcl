@@ -40,6 +40,12 @@ set edit {
     }
   }
 
+  # Slew and load on the extracted wires
+  # The routing stage repaired them on its global routes, and detailed routing leaves some long nets slower than that
+  # estimate (in run H 32 pins over the 320 ps limit, by up to 84 ps). Left here, the row-clamping change's repair
+  # would mend them and count the buffers against its own bill.
+  repair_design
+
   # Hold and setup
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup
