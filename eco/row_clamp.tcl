@@ -7,6 +7,19 @@
 set dbu [$block getDbUnitsPerMicron]
 set lib_vt R
 
+# The change may add at most this many cells, repair buffers included (the revision's goal).
+set cell_limit 200
+proc logic_cells {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set base_cells [logic_cells $block]
+
 # Base registers by name
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -95,6 +108,7 @@ proc inverse {net name group} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
+      lappend ::reused_inverters [list $name [$inst getName]]
       return [pin_net $inst Y]
     }
   }
@@ -151,12 +165,15 @@ cell eco_error AND2x2 regs A [pin_net $error_flop D] B height_access_n Y error
 move_pin $error_flop D error
 
 # Window row, from the job word bits that the base leaves unread, through port buffers
+# The count sits beside the register file, which run H places 220 um from the job pins (run G: 130 um). A BUFx2
+# broke the slew limit over that distance and the repair added a buffer to each of the 14 nets, so the port buffers
+# are BUFx6f.
 for {set i 0} {$i < 14} {incr i} {
   set port [$block findBTerm "job_data\[[expr {50 + $i}]\]"]
   if {$port eq "NULL"} {
     error "eco: no port job_data\[[expr {50 + $i}]\]"
   }
-  cell eco_window_row$i BUFx2 "port $i" A [$port getNet] Y window_row$i
+  cell eco_window_row$i BUFx6f "port $i" A [$port getNet] Y window_row$i
 }
 
 # Rows left: height + ~window_row, 15 bits
@@ -266,33 +283,36 @@ proc centre {names} {
 
 set targets [dict create]
 dict set targets regs [centre [lmap i {0 2 4 6 8 10 12} {string cat "u_regs.apb_rdata\[" $i "\]"}]]
-# The room's soft blockage and the M2 obstruction over it are taken away, so that the legalisation may fill it.
-set rooms {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set room [$blockage getBBox]
-    lappend rooms [list [expr {([$room xMin] + [$room xMax]) / 2}] [expr {([$room yMin] + [$room yMax]) / 2}]]
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[$box xMin] == [$room xMin] && [$box yMin] == [$room yMin]} {
-        odb::dbObstruction_destroy $obstruction
-      }
-    }
-    odb::dbBlockage_destroy $blockage
+# The room's blockages and the M2 obstruction over it are taken away, so that the legalisation may fill it. The base
+# keeps the room by hard blockages on the stretches of row between its taps.
+set rooms [$block getBlockages]
+if {[llength $rooms] == 0} {
+  error "eco: no blockage marks the room for the change"
+}
+set room_x0 [tcl::mathfunc::min {*}[lmap blockage $rooms {[$blockage getBBox] xMin}]]
+set room_y0 [tcl::mathfunc::min {*}[lmap blockage $rooms {[$blockage getBBox] yMin}]]
+set room_x1 [tcl::mathfunc::max {*}[lmap blockage $rooms {[$blockage getBBox] xMax}]]
+set room_y1 [tcl::mathfunc::max {*}[lmap blockage $rooms {[$blockage getBBox] yMax}]]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M2" && [$box xMin] < $room_x1 && [$box xMax] > $room_x0
+      && [$box yMin] < $room_y1 && [$box yMax] > $room_y0} {
+    odb::dbObstruction_destroy $obstruction
   }
 }
-if {[llength $rooms] != 1} {
-  error "eco: [llength $rooms] rooms for the change in the floorplan, one expected"
+foreach blockage $rooms {
+  odb::dbBlockage_destroy $blockage
 }
-dict set targets job [lindex $rooms 0]
-dict set targets window [lindex $rooms 0]
+set room [list [expr {($room_x0 + $room_x1) / 2}] [expr {($room_y0 + $room_y1) / 2}]]
+dict set targets job $room
+dict set targets window $room
 dict set targets slot [centre {u_job_ctrl.accept_q u_job_ctrl.rnd_slot[0] u_job_ctrl.rnd_slot[1]}]
 dict set targets count [dict get $targets regs]
 
 # The room lies in the fence of the window address generator, which takes only members of its group, so the cells
 # placed there join that group.
 set room_group ""
-lassign [lindex $rooms 0] room_x room_y
+lassign $room room_x room_y
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     if {$room_x > [$box xMin] && $room_x < [$box xMax] && $room_y > [$box yMin] && $room_y < [$box yMax]} {
@@ -504,3 +524,35 @@ foreach flop $new_flops {
 read_sdc [file join [file dirname [info script]] row_clamp.sdc]
 
 puts "eco: [llength $added] cells added, [llength $new_flops] of them registers"
+
+# Bill from the routed positions
+# Inverters of the base taken for an inverted register output, and the new nets whose pins lie far apart, which the
+# repair stage may have to buffer. The stage stops here if the cells alone pass the limit, and the repair stage
+# stops if its buffers take the sum past it.
+set bill [open [file join $build_dir $stage bill.txt] w]
+puts $bill [list base_cells $base_cells added [llength $added] limit $cell_limit]
+if {![info exists reused_inverters]} {
+  set reused_inverters {}
+}
+foreach entry $reused_inverters {
+  puts "eco: base inverter [lindex $entry 1] taken for [lindex $entry 0]"
+}
+puts "eco: [llength $reused_inverters] inverters of the base taken"
+dict for {name net} $eco_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$length > 50.0} {
+    puts [format "eco: net %s spans %.1f um over %d pins" $name $length [llength $xs]]
+  }
+}
+close $bill
+if {[llength $added] > $cell_limit} {
+  error "eco: [llength $added] cells added, more than the limit of $cell_limit"
+}
