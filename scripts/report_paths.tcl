@@ -1,6 +1,7 @@
-# Worst setup paths between the east band and the rest, at the slow corner in functional mode
+# Worst paths between the east band and the rest, and on the bank read address, in functional mode
 # CHECK_DB: a stage's .odb, CHECK_SPEF: its parasitics (wires are estimated from the placement without one),
-# CHECK_OUT: the report file. The tree's arrivals count once the database has one, and ideal clocks before it.
+# CHECK_OUT: the report file, CHECK_CORNER: SS (setup, the default) or FF (hold). The tree's arrivals count once the
+# database has one, and ideal clocks before it.
 source [file join [file dirname [info script]] .. flow config.tcl]
 set_thread_count $thread_count
 
@@ -10,9 +11,11 @@ proc setting {name default} {
 set database [setting CHECK_DB [file join $build_dir final $design.odb]]
 set spef_file [setting CHECK_SPEF "[file rootname $database].spef"]
 set out_file [setting CHECK_OUT [file join $build_dir checks paths.rpt]]
+set process [setting CHECK_CORNER SS]
+set check [dict get {SS max FF min} $process]
 
 source [file join $project_dir flow libraries.tcl]
-read_corner_libraries SS
+read_corner_libraries $process
 read_db $database
 set block [ord::get_db_block]
 set tree [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]] > 0}]
@@ -54,9 +57,11 @@ lappend groups "job control to lambda macro" [cells u_job_ctrl.*] $lambda
 lappend groups "lambda macro to selector and cost unit" $lambda [concat [cells u_select.*] [cells u_cost.*]]
 lappend groups "inside cost unit" [cells u_cost.*] [cells u_cost.*]
 lappend groups "inside selector" [cells u_select.*] [cells u_select.*]
+lappend groups "window address to bank read address" [cells u_window_addr.*] \
+  [get_pins -quiet -of_objects [cells u_ref_buffer.g_bank*] -filter "name=~addr_in*"]
 
 set report [open $out_file w]
-puts $report "Worst setup slack at SS, func mode, [expr {$tree ? "propagated" : "ideal"}] clocks, $wires, [file tail [file dirname $database]]"
+puts $report "Worst [dict get {max setup min hold} $check] slack at $process, func mode, [expr {$tree ? "propagated" : "ideal"}] clocks, $wires, [file tail [file dirname $database]]"
 puts $report [format "%-40s %9s  %s" group "slack ps" "start -> end"]
 foreach {name from to} $groups {
   if {[llength $from] == 0 || [llength $to] == 0} {
@@ -64,7 +69,7 @@ foreach {name from to} $groups {
     puts "report_paths: no cells for $name"
     continue
   }
-  set path [lindex [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -from $from -to $to -path_delay $check -group_path_count 1] 0]
   if {$path eq ""} {
     puts $report [format "%-40s %9s  %s" $name - "no timed path"]
     continue
