@@ -352,11 +352,12 @@ define write_views
 	$(call run_layout_script,flow/views.tcl,$3/func_fast.log,VIEW_REVISION=$1 VIEW_MODE=func VIEW_CORNER=fast)
 	$(call run_layout_script,flow/views.tcl,$3/shift_slow.log,VIEW_REVISION=$1 VIEW_MODE=shift VIEW_CORNER=slow)
 	$(call run_layout_script,flow/views.tcl,$3/shift_fast.log,VIEW_REVISION=$1 VIEW_MODE=shift VIEW_CORNER=fast)
-	cp $(addprefix $(BUILD)/$2/$(DESIGN).,gds v spef) $3/
+	cp $(addprefix $(BUILD)/$2/$(DESIGN).,gds v) $3/
+	for corner in SS TT FF; do cp $$VIEW_PARASITICS/$$corner.spef $3/$(DESIGN)_$$corner.spef; done
 endef
 
 $(VIEW_DIR)/inputs.sha256: $(call stage_db,final) FORCE
-	$(call stamp,$@,$(call stage_db,final) $(VIEW_INPUTS),views)
+	$(call stamp,$@,$(call stage_db,final) $(VIEW_INPUTS) $(VIEW_SIGNOFF)/parasitics/SS.spef,views)
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha256
 	$(call write_views,base,final,$(VIEW_DIR))
@@ -364,14 +365,50 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/inputs.sha256
 views: $(VIEW_DIR)/$(DESIGN).lef
 	@ls $(VIEW_DIR)
 
-$(VIEW_DIR_ECO)/inputs.sha256: $(call stage_db,eco_final) FORCE
-	$(call stamp,$@,$(call stage_db,eco_final) $(VIEW_INPUTS) eco/row_clamp.sdc,views)
+# The views time each layout on sign-off's extraction of it, so they follow that layout's whole sign-off run.
+VIEW_SIGNOFF := build/signoff/$(DESIGN)
+VIEW_SIGNOFF_ECO := build/signoff/$(DESIGN)_eco
+$(VIEW_DIR)/$(DESIGN).lef: export VIEW_PARASITICS := $(VIEW_SIGNOFF)/parasitics
 
+$(VIEW_DIR_ECO)/inputs.sha256: $(call stage_db,eco_final) FORCE
+	$(call stamp,$@,$(call stage_db,eco_final) $(VIEW_INPUTS) eco/row_clamp.sdc $(VIEW_SIGNOFF_ECO)/parasitics/SS.spef,views)
+
+$(VIEW_DIR_ECO)/$(DESIGN).lef: export VIEW_PARASITICS := $(VIEW_SIGNOFF_ECO)/parasitics
 $(VIEW_DIR_ECO)/$(DESIGN).lef: $(VIEW_DIR_ECO)/inputs.sha256
 	$(call write_views,eco,eco_final,$(VIEW_DIR_ECO))
 
 views-eco: $(VIEW_DIR_ECO)/$(DESIGN).lef
 	@ls $(VIEW_DIR_ECO)
+
+# Timing models against sign-off
+# check-views writes the functional timing models of a layout folder (VIEW_CHECK_LAYOUT) on the extraction of a
+# sign-off folder of the same layout (VIEW_CHECK_SIGNOFF), and compares every port at SS and FF with sign-off's own
+# slack. It fails where a model is more than 10 ps optimistic. The folders default to the final stage and its last
+# whole sign-off run, and check-views-eco does the same for the row-clamping revision.
+.PHONY: check-views check-views-eco
+VIEW_COMPARE := scripts/compare_views.py
+VIEW_CHECK_LAYOUT ?= $(BUILD)/final
+VIEW_CHECK_SIGNOFF ?= $(VIEW_SIGNOFF)
+VIEW_CHECK_DIR ?= $(BUILD)/views_check
+VIEW_CHECK_LAYOUT_ECO ?= $(BUILD)/eco_final
+VIEW_CHECK_SIGNOFF_ECO ?= $(VIEW_SIGNOFF_ECO)
+VIEW_CHECK_DIR_ECO ?= $(BUILD)/views_check_eco
+
+# $(call views_check,REVISION,LAYOUT,SIGNOFF,FOLDER)
+define views_check
+	@mkdir -p $4/views
+	$(call run_layout_script,flow/views.tcl,$4/views/func_slow.log,VIEW_REVISION=$1 VIEW_MODE=func VIEW_CORNER=slow VIEW_DB=$2/$(DESIGN).odb VIEW_DIR=$4/views VIEW_PARASITICS=$3/parasitics)
+	$(call run_layout_script,flow/views.tcl,$4/views/func_fast.log,VIEW_REVISION=$1 VIEW_MODE=func VIEW_CORNER=fast VIEW_DB=$2/$(DESIGN).odb VIEW_DIR=$4/views VIEW_PARASITICS=$3/parasitics)
+	@echo "compare_views: $4/views against $3, log in $4/compare.log"
+	@python3 $(VIEW_COMPARE) --views $4/views --signoff $3 --revision $1 --work $4/top > $4/compare.log; \
+	  status=$$?; grep -E '^(SS|FF) |^summary |^compare_views:' $4/compare.log; exit $$status
+endef
+
+check-views:
+	$(call views_check,base,$(VIEW_CHECK_LAYOUT),$(VIEW_CHECK_SIGNOFF),$(VIEW_CHECK_DIR))
+
+check-views-eco:
+	$(call views_check,eco,$(VIEW_CHECK_LAYOUT_ECO),$(VIEW_CHECK_SIGNOFF_ECO),$(VIEW_CHECK_DIR_ECO))
 
 # Equivalence
 # The flow's last netlist (the synthesized one until a layout stage exists) against the RTL.
@@ -442,7 +479,8 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 # The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
 # after a failure, and the target fails if one did.
 SIGNOFF_STEPS := signoff-full signoff-drc-sample check-floorplan check-layout check-clock scan-sim reset-sim equivalence \
-	views signoff-eco-full signoff-eco-drc-sample check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco
+	views check-views signoff-eco-full signoff-eco-drc-sample check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco \
+	equivalence-eco views-eco check-views-eco
 # The whole runs draw their sampled points (the DRC windows among them) and their mutants with the command's own seed,
 # as runs F and G did. Each revision's layout is then checked once more on the DRC windows of another draw,
 # DRC_SAMPLE_SEED. A whole run with that seed would draw other mutants too: seed 7's draw of the base left five

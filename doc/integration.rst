@@ -11,7 +11,9 @@ Views
 
 The block comes in two revisions with the same outline, pins and views: the base, and the row-clamping revision, made
 from the base's routed database by one ECO (section Revisions). ``make views`` writes the base's views into
-``build/spce/views/`` and ``make views-eco`` the revision's into ``build/spce/views_eco/``:
+``build/spce/views/`` and ``make views-eco`` the revision's into ``build/spce/views_eco/``. Both time the layout on
+sign-off's own extraction of it (``build/signoff/spce/parasitics/`` and ``build/signoff/spce_eco/parasitics/``), so
+they run after that layout's whole sign-off run, and they stop on a parasitics file of another layout.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +29,22 @@ from the base's routed database by one ECO (section Revisions). ``make views`` w
    * - ``spce.v``
      - netlist without fill, tap and decap cells
    * - ``spce.spef``
-     - parasitics of the final layout
+     - parasitics of the final layout as the layout flow extracted them (the models and reports use sign-off's)
    * - ``spce_func.sdc``, ``spce_shift.sdc``
-     - constraints of each mode as the timer read them, with the port budgets resolved; the revision's include its
-       two multicycle paths
+     - constraints of each mode as sign-off reads them, with the port drivers and with the port budgets counted from
+       the register nearest the mean clock arrival; the revision's include its two multicycle paths
    * - ``timing_MODE_CORNER_setup.rpt``, ``timing_MODE_CORNER_hold.rpt``
      - the five worst setup and hold paths of each group, for ``func`` and ``shift`` at SS and FF
+   * - ``timing_func_SS_ports.rpt``, ``timing_func_FF_ports.rpt``
+     - the registers within 0.5 ps of the mean clock arrival with their early and late arrivals, and the worst setup
+       and hold slack of every input, from the session that wrote the model
 
 The timing models are written without the port driving cells of the sign-off constraints, since the chip drives the
-ports with its own cells.
+ports with its own cells. The reports count an output's budget from the reference register's early arrival in setup
+and its late one in hold, with a reconvergence credit, where sign-off takes the register's late arrival in setup and
+its early one in hold without a credit. So their output paths show about 26 ps less setup and hold slack at SS than
+sign-off's (``job_ready``: 80.3 against 106.3 ps). Their input paths agree with sign-off's, apart from the few cells
+that the layout tool's timer takes slower (section Timing model).
 
 Clocks
 ------
@@ -160,82 +169,98 @@ Timing model
 ------------
 
 The Liberty models count every arc from the clock pin, with the block's tree inside. The ``clk`` and ``pclk`` pins
-carry the tree as minimum and maximum clock tree path arcs, so the chip's tree builder sees each pin as a sink with that
-latency. At SS the setup arcs of the ``clk`` inputs are −101 to +24 ps, their hold arcs 89 to 183 ps and the
-clock-to-output arcs 410 to 523 ps, because all of them contain the tree. A chip that clocks the block's pin one mean
-insertion ahead of its own interface registers therefore gets the block's budgets back.
+carry the tree as minimum and maximum clock tree path arcs at nominal delay, so the chip's tree builder sees each pin as
+a sink with that latency (at SS and a sharp clock edge, 233.6 to 290.2 ps on ``clk``; these include the clock gates and
+SRAMs and so span more than the registers in section Clocks). At SS and sharp edges the setup arcs of the ``clk``
+inputs are −97 to +41 ps, their hold arcs 78 to 200 ps and the clock-to-output arcs 384 to 540 ps, because all of them
+contain the tree.
 
-The SS model of run F was compared with sign-off (the run record "Hand-off views: port budgets against the clock pin"). For one input and one output of each
-interface, the table gives the slack that the model implies when the constraints' port delay is counted from the pin,
-and sign-off's slack, which counts it from the mean arrival. APB is shown with ``apb_psel`` in setup and
-``apb_pwdata[0]`` in hold, where sign-off reports each.
+The other arcs carry the block's own on-chip variation: 5% early and late, and 10% on the SRAMs. The checks come
+out of the model writer with it, and its clock-to-output arcs, which it writes at nominal delay, are scaled by the
+ratio of each output's derated arrival to its nominal one (1.05 late and 0.95 early). The chip should therefore leave
+the model's cell out of its own derates (a derate of 1.0 on that library cell), or the block's paths are derated
+twice.
 
-.. list-table:: Port slack at SS (ps)
+The port budgets count from the register nearest the mean clock arrival, and sign-off takes that register's late
+arrival in setup and its early one in hold, for inputs and outputs alike. A chip that clocks its interface registers
+one mean insertion after the block's clock pin (section Clocks), under its own on-chip variation, sees about the same.
+
+.. list-table:: Sign-off's reference arrivals, base (ps)
    :header-rows: 1
 
-   * - port
-     - setup, model from the pin
-     - setup, sign-off
-     - hold, model from the pin
-     - hold, sign-off
-   * - ``job_valid``
-     - 402.6
-     - 125.6
-     - −127.9
-     - 105.6
-   * - ``job_ready``
-     - −135.1
-     - 107.7
-     - 477.9
-     - 222.3
-   * - ``ref_valid``
-     - 302.8
-     - 25.9
-     - −153.0
-     - 82.9
-   * - ``ref_ready``
-     - −146.7
-     - 102.7
-     - 414.6
-     - 160.6
-   * - ``src_valid``
-     - 352.6
-     - 76.7
-     - −176.8
-     - 60.1
-   * - ``src_ready``
-     - −140.9
-     - 105.1
-     - 443.0
-     - 189.8
-   * - ``res_ready``
-     - 384.3
-     - 70.9
-     - −210.6
-     - 53.7
-   * - ``res_valid``
-     - −71.5
-     - 155.8
-     - 417.1
-     - 176.9
-   * - ``apb_psel``, ``apb_pwdata[0]``
-     - 4291.8
-     - 4208.0
-     - −8.0
-     - 69.4
-   * - ``apb_pready``
-     - 4404.8
-     - 4483.3
-     - 241.5
-     - 148.5
+   * - clock
+     - corner
+     - early
+     - mean
+     - late
+   * - ``clk``
+     - SS
+     - 239.1
+     - 258.5
+     - 278.0
+   * - ``clk``
+     - FF
+     - 160.9
+     - 174.1
+     - 187.3
+   * - ``pclk``
+     - SS
+     - 86.5
+     - 93.4
+     - 100.3
+   * - ``pclk``
+     - FF
+     - 57.3
+     - 61.6
+     - 65.9
 
-The two differ by the clock arrival of sign-off's reference register, which its paths take late in setup and early in
-hold (about 280 and 238 ps for ``clk``, around a mean of 259 ps on sign-off's own extraction). With that taken out, the inputs agree within 10 ps,
-apart from ``apb_psel`` (the model 17 ps pessimistic) and ``res_ready`` (34 ps optimistic in setup, where sign-off's
-worst end is the enable of the result clock gate, and 27 ps pessimistic in hold). The model's clock-to-output arcs are
-optimistic. They give the outputs 22 to 37 ps more setup slack than sign-off does (52 ps on ``res_valid``) and up to
-18 ps more hold slack. The chip should time the block's outputs with that margin, or from the netlist and parasitics
-of the views.
+``make check-views`` and ``make check-views-eco`` judge the models against sign-off. Each model is timed as the chip
+will time it, in a test top with a BUFx2 on every input, a BUFx4 on each clock and 4 fF on every output, and with the
+budgets counted from sign-off's reference register at the arrivals above. Every port's setup and hold slack is then
+compared with sign-off's own. Sign-off lists each end with its worst start only, so an input whose every end has a
+worse start is missing from its list (45 inputs at SS, mostly APB setup), and the session that wrote the model gives
+that input's slack. The layout tool's timer in that session is never more than 0.2 ps better off than sign-off on the
+same extraction, though on some cells it is a few ps slower. A model more than 10 ps optimistic on any port fails. On
+run G every port of both revisions is within 2 ps on the optimistic side:
+
+.. csv-table:: Models against sign-off, run G (ps; model's slack less sign-off's, positive if optimistic)
+   :header: "interface", "corner", "revision", "ports", "worst port", "model", "sign-off", "difference", "least"
+
+   "job in", "SS", "base", 52, "``job_data[11]`` setup", 98.9, 98.2, 0.8, "−0.8 (``job_data[43]`` hold)"
+   "job in", "SS", "row clamping", 66, "``job_data[11]`` setup", 98.7, 97.8, 0.9, "−1361.2 (``job_data[50]`` setup)"
+   "job in", "FF", "base", 52, "``job_data[10]`` hold", 61.6, 61.2, 0.4, "−0.3 (``job_data[43]`` hold)"
+   "job in", "FF", "row clamping", 66, "``job_data[10]`` hold", 61.9, 61.6, 0.4, "−1360.5 (``job_data[50]`` setup)"
+   "reference fill", "SS", "base", 258, "``ref_data[102]`` setup", 61.4, 60.9, 0.5, "−2.4 (``ref_valid`` hold)"
+   "reference fill", "SS", "row clamping", 258, "``ref_data[102]`` setup", 61.2, 60.5, 0.6, "−2.4 (``ref_valid`` hold)"
+   "reference fill", "FF", "base", 258, "``ref_data[102]`` setup", 196.2, 195.9, 0.3, "−1.7 (``ref_valid`` hold)"
+   "reference fill", "FF", "row clamping", 258, "``ref_data[135]`` hold", 20.2, 19.9, 0.4, "−1.6 (``ref_valid`` hold)"
+   "source fill", "SS", "base", 130, "``src_data[85]`` hold", 78.6, 77.5, 1.2, "−5.4 (``src_valid`` setup)"
+   "source fill", "SS", "row clamping", 130, "``src_data[85]`` hold", 78.6, 77.4, 1.2, "−5.3 (``src_valid`` setup)"
+   "source fill", "FF", "base", 130, "``src_data[85]`` hold", 17.1, 16.1, 0.9, "−3.1 (``src_valid`` setup)"
+   "source fill", "FF", "row clamping", 130, "``src_data[85]`` hold", 17.4, 16.4, 1.0, "−3.1 (``src_valid`` setup)"
+   "result out", "SS", "base", 84, "``res_ready`` hold", 57.4, 55.5, 1.9, "−0.8 (``res_ready`` setup)"
+   "result out", "SS", "row clamping", 84, "``res_ready`` hold", 57.3, 55.3, 2.0, "−0.7 (``res_ready`` setup)"
+   "result out", "FF", "base", 84, "``res_ready`` hold", 22.4, 21.0, 1.5, "−0.3 (``res_data[17]`` setup)"
+   "result out", "FF", "row clamping", 84, "``res_ready`` hold", 22.7, 21.1, 1.6, "−0.3 (``res_data[17]`` setup)"
+   "APB3", "SS", "base", 71, "``apb_pwdata[17]`` setup", 4547.0, 4546.3, 0.7, "−0.4 (``apb_prdata[13]`` setup)"
+   "APB3", "SS", "row clamping", 71, "``apb_pwdata[22]`` setup", 4529.9, 4529.2, 0.7, "−0.4 (``apb_prdata[13]`` setup)"
+   "APB3", "FF", "base", 71, "``apb_paddr[10]`` setup", 4633.7, 4633.3, 0.4, "−0.2 (``apb_prdata[0]`` setup)"
+   "APB3", "FF", "row clamping", 71, "``apb_paddr[10]`` setup", 4633.6, 4633.2, 0.4, "−0.2 (``apb_prdata[0]`` setup)"
+
+What remains is listed here with its cause:
+
+- ``res_ready`` is about 2 ps optimistic in hold. Its pin sits on a 9.5 fF, 0.86 kΩ wire to the east edge, which the
+  model gives as a pin capacitance. The chip's driver sees that load in full (26.1 ps at SS for a falling edge), and the
+  model adds the wire's own delay of about 4 ps on top, where sign-off's driver takes 27.4 ps for both. The model's arcs
+  into the result clock gate's enable are right: with the port's other ends turned off, it gave 100.7 ps of setup and
+  143.7 ps of hold slack at that gate, and sign-off gives 99.0 and 142.0.
+- Some inputs are a few ps pessimistic (``src_valid`` 5.4 ps in setup at SS), where the layout tool's timer, which
+  writes the model, takes a cell's arc slower than sign-off does (an AO331x1 on ``res_ready``'s path to the result
+  queue: 46.0 ps against 42.2).
+- In the row-clamping revision, ``job_data[63:50]`` are timed in one cycle, 1,360 ps pessimistic at both corners. The
+  model writer leaves out path exceptions that name their ends, so the revision's three-cycle paths from those ports
+  to the last-row store are missing. A chip that reads the revision's model must give those pins the same paths
+  (``set_multicycle_path 3 -setup`` and ``set_multicycle_path 2 -hold`` through the block's ``job_data[63:50]``).
 
 Scan
 ----

@@ -1,245 +1,231 @@
-Hand-off views: port budgets against the clock pin
-==================================================
+Hand-off views: timing models against sign-off
+==============================================
 
-Design review S3 left the port budgets counted from the mean clock arrival at the block's registers, as sign-off
-counts them, with the chip balancing its tree against the block's clock-pin insertion delay. That hand-over only works
-if the timing model that the chip reads counts its arcs from the clock pin, with the tree inside. The Liberty
-models of run F (``make views``, ``spce_SS.lib`` and ``spce_FF.lib``) were read for one input and one output of each
-interface, and compared with the port slack of run F's whole sign-off run at the same corner. Nothing was rebuilt.
+The block's Liberty models (``spce_SS.lib`` and ``spce_FF.lib``, one session a corner in ``make views``) count every
+arc from the clock pin with the tree inside, and the chip gets the port budgets back by clocking its interface
+registers one mean insertion after that pin. A first comparison on run F confirmed that convention, but found the
+clock-to-output arcs 20 to 58 ps optimistic at SS, ``res_ready`` 34 ps optimistic in setup and an APB hold 9 ps. That
+comparison read the arcs from the pin at fixed slews, left out the ports' drivers, took the reference register's
+arrivals (279.5 and 237.6 ps) from a check on the layout flow's own extraction, and set the result against sign-off's
+slack on sign-off's extraction.
 
-The ``clk`` pin of the SS model carries the tree, and the input arcs are offset by it:
+On run G we followed one path of each interface, stage by stage, through the session that writes the views and
+through sign-off. Sign-off's paths were printed by replaying its timing session in openroad from its own inputs (its
+layout, libraries, parasitics and ``constraints/spce_func.sdc``), which gave the slack of its facts file to 0.01 ps
+(``job_valid`` setup 150.94 ps at SS).
 
-::
-
-  pin("clk")        min_clock_tree_path  cell_rise  227.33,228.59,229.84,232.24,...   (clock slew 0, 5, 10, 20 ps)
-                    max_clock_tree_path  cell_rise  292.52,293.78,295.03,297.43,...
-  pin("job_valid")  setup_rising         rise_constraint  -12.59,-11.47,-10.35,-8.18,...
-                    hold_rising          rise_constraint   90.24,89.22,88.21,86.24,...
-
-A small Python reader took each arc at a 20 ps clock slew (what the BUFx4 of the constraints gives at the ``clk`` pin
-in sign-off's paths), a 12 ps input slew and the 4 fF load, interpolating in the tables. Late times come from the
-timing groups without an ``sdf_cond`` and early times from those with one, and the worse of rise and fall is used.
-Counted from the pin with no outside latency, an input's setup slack is the period less the setup uncertainty, the
-input delay and the setup arc, and its hold slack is the minimum delay (0) less the hold arc and the hold uncertainty.
-An output's setup slack is the period less the uncertainty, the output delay and the late clock-to-output arc, and its
-hold slack is the early clock-to-output arc less the hold uncertainty. For example, ``job_valid`` has a setup arc of
-−14.6 ps at SS, so the 272 ps input delay leaves 680 − 20 − 272 + 14.6 = 402.6 ps from the pin. Sign-off reports
-125.6 ps, which is 277 ps less.
-
-Sign-off's slack is taken from the lines of its timing facts that give each end its worst start
-(``build/signoff/spce/timing/func/SS/sta.tsv``). A port's path is hidden there at an end where another start is worse,
-so APB is shown with ``apb_psel`` in setup and ``apb_pwdata[0]`` in hold. The same file names the reference register
-that the budgets count from:
-
-::
-
-  reference  clk   u_lanes.g_bank[0].u_bank.high_sum[6][4]$_DFF_P_/CLK  0.259213
-  reference  pclk  u_apb.req_wdata[19]$_DFFE_PP_/CLK                    0.093265
-  slack  max  setup  0  0.125649  u_job_ctrl.hold_valid$_DFFE_PP_/D  job_valid
-
-Result
+Causes
 ------
 
-The difference between sign-off's slack and the model's slack from the pin is the arrival of that reference register,
-with the sign that the budget's direction gives: 221 to 314 ps at SS and 156 to 201 ps at FF on ``clk``, and never
-near zero. The model therefore counts from the clock pin with the tree inside, as the hand-over needs.
+Extraction. The views read the layout flow's SPEF, and sign-off extracts afresh. The two differ by a tenth in wire
+capacitance (157.57 pF on 148,686 nets against 142.65 pF on 148,662), and with the same model writer the flow's file
+moved the input arcs by up to 13.1 ps at SS (``job_data[43]`` setup) and 7.3 ps at FF, and the outputs by up to 9.6 ps.
+That made most of the inputs' spread of −12.7 to +10.6 ps at SS, which on sign-off's extraction narrows to −5.4 to
++1.9 ps.
 
-Sign-off's paths take the reference register's arrival late in setup and early in hold, and the last column takes
-that arrival out. For ``pclk`` it comes from sign-off's path reports (100.3 and 86.2 ps at SS, 67.0 and 58.1 ps at
-FF), and for ``clk`` at FF the late one (188.3 ps). Sign-off's reports list no ``clk`` port path at SS, so there
-the figures are 279.5 ps (late) and 237.6 ps (early) from the difference between sign-off's slack and the slack from the pin that
-``make check-clock`` prints for ``ref_ready`` in setup and ``res_ready`` in hold, and 163.0 ps (early, FF) from
-``src_data[63]``. The check reads the flow's extraction and sign-off its own, so these carry a few ps of doubt. In the
-table a positive rest means that the model is pessimistic.
+Output arcs at nominal delay. The model writer puts the derates into its checks but writes the clock-to-output and clock
+tree arcs at nominal delay. Models written with no derate, with the constraints' 5% and with 10% on data gave the same
+output arcs, while a setup arc followed the derates (first table entries, ps):
 
-.. list-table:: Port slack at SS (ps)
+::
+
+  derates          job_ready late arc   job_valid setup arc
+  none             514.00               -60.34
+  0.95 / 1.05      514.00               -40.39
+  0.90 / 1.10      514.00               -32.50
+
+Sign-off's ``job_ready`` path at SS, from the clock pin, is 264.7 ps of tree and 288.8 ps of register and logic:
+
+::
+
+    270.8033 ^ u_core_reset.stage2$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+    559.6425 v job_ready (out)
+    957.9840 ^ u_lanes.g_bank[1].u_bank.right[9][0][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   -272.0000  665.9841   output external delay
+    106.3416   slack (MET)
+
+The model gave 527.8 ps for it at the same clock slew and load, which is the 553.5 ps less 5%. So every output was 5%
+optimistic, 21 to 26 ps at SS and 13 to 16 ps at FF on the core interfaces (13 to 16 and 7 to 8 ps on APB).
+
+The register that the budgets count from. Sign-off counts the budgets from the register nearest the mean clock arrival
+and takes its late arrival in setup and its early one in hold, on inputs and outputs alike, with no reconvergence
+credit: 278.0 and 239.1 ps around a mean of 258.5 ps for ``clk`` at SS, 100.3 and 86.5 ps for ``pclk``. The views'
+session never set ``clock_tree_built``, so its hand-off constraints and reports counted the budgets from the clock edge:
+
+::
+
+  set_input_delay 5000.0000 -clock [get_clocks {pclk}] -max -add_delay [get_ports {apb_paddr[0]}]
+
+The model leaves port delays out, so this touched the constraints and reports only. The layout tool's own timer also
+counts an output budget from the early arrival in setup and the late one in hold, with a credit, so its slack on an
+output is about 26 ps below sign-off's at SS (``job_ready``: 80.3 against 106.3 ps).
+
+Port drivers and slews. Sign-off drives each input through a BUFx2. That takes 3.9 ps into ``job_valid``, but 37.0 ps
+into ``res_ready``, whose pin sits on a 9.5 fF, 0.86 kΩ wire to the east edge:
+
+::
+
+    9.4538   76.6315   37.0009  586.9850 ^ res_ready (in)
+
+Reading the arcs from the pin left those 37 ps out, which most likely made the 34 ps of optimism that the first
+comparison found there.
+
+The clock-gate enable. The result clock gate's enable is modelled as a setup and hold arc of ``res_ready`` to ``clk``.
+With the port's other eight ends turned off in the view session, the model gave 100.7 ps of setup and 143.7 ps of hold
+slack at the gate against sign-off's 99.0 and 142.0 ps. In run G that end is not the port's worst in setup (the result
+queue's count is, at 88.8 ps), and nothing there needed a fix. The APB hold behaves the same way: on one extraction
+``apb_pwdata[0]`` has 38.8 ps in both, so the 9 ps came from the inferred ``pclk`` arrival and the flow's extraction.
+
+The timers. The layout tool's timer, which writes the model, reproduces sign-off's on the same extraction to a few
+tenths of a ps on most paths, but takes some cells' arcs slower: on ``res_ready``'s path to the result queue, an
+AO331x1 takes 46.0 ps there against 42.2 ps in sign-off. The replayed sign-off session gave the worst slack of every
+input at SS; the session that writes the views was at most 0.2 ps better off on any of them, and up to 6.0 ps worse
+(``src_valid`` setup). Such inputs come out pessimistic in the model.
+
+Fix
+---
+
+``flow/views.tcl`` now reads sign-off's parasitics of the same layout (``VIEW_PARASITICS``, from
+``build/signoff/spce/parasitics`` and ``build/signoff/spce_eco/parasitics``) ahead of the constraints, as sign-off does,
+and stops on a file that names nets or pins the layout lacks or leaves a loaded net bare (the revision's file on the
+base layout stops at ``net job_data[50] has no pin eco_window_row0:A``). It sets ``clock_tree_built``, writes the model
+without the port drivers as before, then reads each output's arrival with and without the derates and scales the
+output's late arcs by the late ratio and its early arcs by the early one (1.05 and 0.95 here). The clock tree arcs stay
+nominal, as the insertion delay that the chip balances against. It then reads the constraints again with the drivers,
+for the reports and the written SDC, which are now sign-off's, and writes a port report: the registers within 0.5 ps
+of the mean arrival with their early and late arrivals, and the worst slack of every input.
+
+``scripts/compare_views.py`` times each model in a test top in OpenSTA, with the drivers and loads of the block's
+constraints and the budgets counted from sign-off's reference register at its early and late arrival taken from the
+port report, and compares every port's setup and hold slack with sign-off's own facts. Sign-off lists each end with its
+worst start only, so an input whose every end has a worse start is missing there (45 input checks at SS on the base,
+36 of them APB setup), and for those the session's figure stands in, moved to sign-off's register. On the base at SS
+the replay showed that every input that sign-off lists is listed at its worst end. The script fails if the session does
+not find sign-off's register within 0.5 ps of sign-off's mean, if it finds any listed input more than 0.5 ps better
+off than sign-off, or if a model is more than 10 ps optimistic on any port. ``make check-views`` and ``make
+check-views-eco`` run it on a layout folder and a sign-off folder (``VIEW_CHECK_LAYOUT``, ``VIEW_CHECK_SIGNOFF``), in
+about 85 s at 3 threads.
+
+Results
+-------
+
+Both revisions of run G were compared from copies of their databases and sign-off folders. The table gives the range of
+the model's slack less sign-off's on the base, in ps, positive where the model is optimistic: first with the views
+written the old way, then on sign-off's extraction alone, then with the outputs derated.
+
+.. list-table::
    :header-rows: 1
 
-   * - port
-     - check
-     - model arc
-     - model, from the pin
-     - sign-off
-     - difference
-     - rest
-   * - ``job_valid``
-     - setup
-     - −14.6
-     - 402.6
-     - 125.6
-     - −276.9
-     - 2.6
-   * - ``job_valid``
-     - hold
-     - 119.9
-     - −127.9
-     - 105.6
-     - 233.4
-     - −4.2
-   * - ``job_ready``
-     - setup
-     - 523.1
-     - −135.1
-     - 107.7
-     - 242.8
-     - −36.7
-   * - ``job_ready``
-     - hold
-     - 485.9
-     - 477.9
-     - 222.3
-     - −255.6
-     - −18.0
-   * - ``ref_valid``
-     - setup
-     - 17.2
-     - 302.8
-     - 25.9
-     - −276.9
-     - 2.6
-   * - ``ref_valid``
-     - hold
-     - 145.0
-     - −153.0
-     - 82.9
-     - 235.9
-     - −1.7
-   * - ``ref_ready``
-     - setup
-     - 466.7
-     - −146.7
-     - 102.7
-     - 249.4
-     - −30.1
-   * - ``ref_ready``
-     - hold
-     - 422.6
-     - 414.6
-     - 160.6
-     - −254.0
-     - −16.4
-   * - ``src_valid``
-     - setup
-     - 1.4
-     - 352.6
-     - 76.7
-     - −275.8
-     - 3.7
-   * - ``src_valid``
-     - hold
-     - 168.8
-     - −176.8
-     - 60.1
-     - 236.9
-     - −0.7
-   * - ``src_ready``
-     - setup
-     - 494.9
-     - −140.9
-     - 105.1
-     - 246.0
-     - −33.5
-   * - ``src_ready``
-     - hold
-     - 451.0
-     - 443.0
-     - 189.8
-     - −253.2
-     - −15.6
-   * - ``res_ready``
-     - setup
-     - 3.7
-     - 384.3
-     - 70.9
-     - −313.5
-     - −34.0
-   * - ``res_ready``
-     - hold
-     - 202.6
-     - −210.6
-     - 53.7
-     - 264.4
-     - 26.8
-   * - ``res_valid``
-     - setup
-     - 459.5
-     - −71.5
-     - 155.8
-     - 227.3
-     - −52.2
-   * - ``res_valid``
-     - hold
-     - 425.1
-     - 417.1
-     - 176.9
-     - −240.1
-     - −2.5
-   * - ``apb_pwdata[0]``
-     - hold
-     - 0.0
-     - −8.0
-     - 69.4
-     - 77.4
-     - −8.8
-   * - ``apb_psel``
-     - setup
-     - 408.2
-     - 4291.8
-     - 4208.0
-     - −83.8
-     - 16.5
-   * - ``apb_pready``
-     - setup
-     - 295.2
-     - 4404.8
-     - 4483.3
-     - 78.5
-     - −21.8
-   * - ``apb_pready``
-     - hold
-     - 249.5
-     - 241.5
-     - 148.5
-     - −93.0
-     - −6.8
+   * - interface
+     - corner
+     - inputs, old
+     - inputs, now
+     - outputs, old
+     - outputs, extraction only
+     - outputs, now
+   * - job in
+     - SS
+     - −12.7 to +10.6
+     - −0.8 to +0.8
+     - +20.5 to +26.6
+     - +23.8 to +26.4
+     - 0.0 to +0.1
+   * - reference fill
+     - SS
+     - −6.9 to +5.2
+     - −2.4 to +0.5
+     - +23.3 to +24.6
+     - +21.9 to +24.1
+     - −0.1 to +0.2
+   * - source fill
+     - SS
+     - −8.8 to +6.2
+     - −5.4 to +1.2
+     - +19.8 to +27.5
+     - +22.6 to +24.3
+     - −0.3 to +0.2
+   * - result out
+     - SS
+     - −5.6 to +5.9
+     - −0.8 to +1.9
+     - +13.8 to +33.7
+     - +21.0 to +25.5
+     - −0.4 to +0.5
+   * - APB3
+     - SS
+     - −10.5 to +6.6
+     - −0.3 to +0.7
+     - +9.3 to +19.1
+     - +13.1 to +15.8
+     - −0.4 to +0.5
+   * - job in
+     - FF
+     - −7.0 to +6.3
+     - −0.3 to +0.4
+     - +11.4 to +17.2
+     - +14.8 to +16.1
+     - −0.1 to +0.1
+   * - reference fill
+     - FF
+     - −4.3 to +3.0
+     - −1.7 to +0.3
+     - +13.0 to +16.9
+     - +13.5 to +15.0
+     - 0.0 to +0.1
+   * - source fill
+     - FF
+     - −6.1 to +4.3
+     - −3.1 to +0.9
+     - +10.8 to +18.6
+     - +14.2 to +15.4
+     - −0.1 to +0.2
+   * - result out
+     - FF
+     - −2.6 to +4.3
+     - +0.1 to +1.5
+     - +6.7 to +22.5
+     - +12.7 to +15.3
+     - −0.3 to +0.3
+   * - APB3
+     - FF
+     - −5.0 to +3.7
+     - −0.2 to +0.4
+     - +5.0 to +9.9
+     - +7.0 to +8.1
+     - −0.2 to +0.4
 
-
-With the reference arrival taken out, the inputs agree within 11 ps at SS and 8 ps at FF, apart from ``apb_psel``
-(17 ps pessimistic at SS) and ``res_ready``. Sign-off's worst end for ``res_ready`` in setup is the enable of the result
-clock gate, and the model is 34 ps optimistic there at SS (13 ps at FF) and 27 ps pessimistic in hold. The outputs are
-optimistic in the model: 22 to 37 ps of setup slack more than sign-off at SS (52 ps on ``res_valid``, 58 ps on
-``res_data[0]``) and 10 to 32 ps at FF, and up to 18 ps of hold slack more at SS.
-
-The output side does not rest on the inferred arrivals alone. ``make check-clock`` times the netlist from the pins with
-the constraints' derates, on the same extraction that the views read:
+The revision gives the same figures within 0.3 ps, apart from the ports of the next paragraph; the integration notes
+have the worst port of each interface, corner and revision. The checks ended:
 
 ::
 
-  info port_slack_clk_pin       worst setup slack -176.8 ps at ref_ready, hold -183.9 ps at res_ready    (SS)
-  info port_slack_clk_pin       worst setup slack 13.8 ps at ref_ready, hold -151.7 ps at src_data[63]   (FF)
+  summary base result out      SS hold     1.9 at res_ready        (least   -0.4, 84 ports)
+  compare_views: 0 failed of 2380 arcs, bar 10 ps
+  summary eco job in          SS setup    0.9 at job_data[11]     (least -1361.2, 66 ports)
+  compare_views: 0 failed of 2436 arcs, bar 10 ps
 
-The model gives −146.7 ps for ``ref_ready`` at SS and 29.9 ps at FF, so it is 30.1 ps and 16.1 ps optimistic. That is
-about 5% of the clock-to-output path plus the few ps of the clock driver, which suggests that the model's late output
-arcs leave out the constraints' late derate. This was not confirmed. In hold it gives −210.6 ps for ``res_ready`` at
-SS (26.7 ps pessimistic) and −154.9 ps for ``src_data[63]`` at FF (3.2 ps pessimistic).
-
-What followed
--------------
-
-The integration notes now give the clock-pin insertion delay at every corner and mode as the figures that the chip
-balances against, and a short form of the table above, with the advice to time the outputs with the margin found or
-from the netlist and parasitics. ``scripts/check_clock.tcl`` prints the port slack from the pins as information and no
-longer judges it, so the row ``port_budget_clk_pin`` left ``signoff/pending``. The changed check ran again on run F in
-both modes at both corners with the same figures and no open item. Its other items stay judged, and its bad case
-(``tests/cases/clock_bad.tcl``) still fails ``clk_insertion`` and ``clk_skew`` at SS:
+Views written the old way (run G's ``build/spce/views``, with the new port reports beside them) fail it:
 
 ::
 
-  FAIL clk_insertion            22736 sinks, 246.9 to 568.8 ps, mean 263.3 ps, skew 321.8 ps, sink slew up to 136.4 ps, limit 380 ps
-  FAIL clk_skew                 skew 321.8 ps, limit 60 ps
-  check_clock: 2 failed, 0 open
+  job in          SS     base     job_ready        setup     272     132.9     106.3   26.6  sign-off  FAIL
+  result out      SS     base     res_data[8]      setup     272     174.4     140.6   33.7  sign-off  FAIL
+  compare_views: 403 failed of 2380 arcs, bar 10 ps
 
-Not checked: the model was not read by a timer at a chip level, and the shift mode has no model. The slews are fixed
-rather than taken port by port, the cause of the outputs' optimism is not confirmed, and only the ports in the table
-(and ``job_data[0]``, ``ref_data[0]``, ``src_data[0]``, ``res_data[0]`` and ``apb_prdata[0]``, which follow the same
-pattern) were compared.
+and the same folder as it stands, without the port reports, stops at ``no port report``.
+
+What is left
+------------
+
+- ``res_ready`` stays about 2 ps optimistic in hold (1.9 ps at SS). The model gives its long wire as a pin
+  capacitance, which the test top's BUFx2 drives in 26.1 ps for a falling edge, and then adds the wire's own delay of
+  about 4 ps, where sign-off's driver takes 27.4 ps for both.
+- In the revision, ``job_data[63:50]`` are 1,361 ps pessimistic in setup at SS and 1,360 ps at FF. The model writer
+  leaves out path exceptions that name their ends, and warns so, and the revision's three-cycle paths from those
+  ports are then timed in one. The integration notes tell the chip to give those pins the same multicycle paths.
+- ``spce.spef`` in the views folder is still the flow's extraction, because ``make views`` copies it from the final
+  stage; the models and reports no longer use it.
+
+Not checked: a chip-level timer other than the test top, the shift mode and the typical corner (no models), and run H,
+on which ``make check-views`` runs once its sign-off is done. The test top's clock driver is not derated, which makes
+its late clock arrival 0.6 ps earlier than sign-off's at SS.
