@@ -217,7 +217,7 @@ define clock_check
 	  $(call run_layout_check,$(CLOCK_CHECK),$<,,$(CHECK_DIR)/clock_$${mode}_$${corner}.log,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CLOCK_CHECK_SETTINGS)) \
 	    || failed=1; \
 	done; test $$failed -eq 0
-	@status=0; $(call run_layout_check,$(CLOCK_CHECK),$<,$(CLOCK_FAULTS),$(CHECK_DIR)/clock_bad.log,CHECK_MODE=func CHECK_CORNER=slow) \
+	@status=0; $(call run_layout_check,$(CLOCK_CHECK),$<,$(CLOCK_FAULTS),$(CHECK_DIR)/clock_bad.log,CHECK_MODE=func CHECK_CORNER=slow $(CLOCK_CHECK_SETTINGS)) \
 	  || status=$$?; $(call expect_failure,check_clock,$(CHECK_DIR)/clock_bad.log)
 endef
 

@@ -69,10 +69,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-set room [[lindex [[ord::get_db_block] getBlockages] 0] getBBox]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match NOR2* [[$inst getMaster] getName]]} {
-    $inst setLocation [$room xMin] [$room yMin]
-    break
+# The revision has filled the room and taken its blockages away.
+foreach blockage [lrange [[ord::get_db_block] getBlockages] 0 0] {
+  set room [$blockage getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match NOR2* [[$inst getMaster] getName]]} {
+      $inst setLocation [$room xMin] [$room yMin]
+      break
+    }
   }
 }
