@@ -16,6 +16,19 @@ set edit {
   repair_design
   repair_timing -setup -sequence {size vt_swap} -skip_last_gasp
 
+  # Hold, endpoint by endpoint
+  # The new registers join their chains right behind a neighbour, so their scan inputs come a short wire after its
+  # output (1.3 ps of hold at FF on run H). The hold repair mends such an end only with the base's whole margin in
+  # view, which cost 808 buffers for 7 ends, so each end under the margin gets one buffer at its pin instead.
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
+    lappend hold_ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach pin [lsort -unique $hold_ends] {
+    puts "eco_repair: hold buffer at $pin"
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
+  }
+
   # The bill with the repair's buffers, against the limit that the change stage wrote down
   set stream [open [file join $build_dir eco bill.txt]]
   set bill [dict create {*}[read $stream]]
