@@ -113,17 +113,48 @@ soft one would keep the read registers and muxes out of the channels that the pl
 Regions
 -------
 
-Two groups of registers are kept in regions, and their logic follows them at placement. Only registers keep their
-module's name in the flat netlist, so a region names registers.
+Two units are kept where the data flow puts them, each in a region of its own. A region holds its whole unit: the
+unit's registers and clock gates, and the logic of their fan-in cones traced back to registers, ports and macros. The
+flat netlist keeps module names only on registers, so the floorplan stage finds the rest by walking back from every
+register, clock gate, macro input and output port through the logic (``flow/regions.tcl``). A logic cell belongs to a
+region when everything its output reaches lies in that region. A cell that also feeds another unit stays free of
+every region, so the only nets that cross a region's edge are those that the data flow crosses anyway.
 
-The window address generator drives the read address of all 16 banks, so its registers are kept in a region of
-60 x 22 um under the middle of the bank row. Inside that region a soft blockage of 20 x 12 um stays free of cells at
-global placement. It is the room for the row-clamping change, which adds a height register, a row count for each job
-in flight and a compare and mux on the line address, under 200 cells.
+The placer's regions are fences, so a region is sized to its members at the density of the core. With flops counted
+as the scan flops that replace them, the netlist's 19,275 um2 of cells stand on 33,495 um2 of rows, a density of 0.58,
+and each region gets its members' area divided by that.
 
-The cost unit and the selector gather the lanes' results and drive the result pins, so their registers are kept in a
-band 70 um wide along the east edge, under the bank row, beside the lambda macro and the result pins. Left free, the
-placer drew them to the southwest, next to the register file, 250 um from the result pins.
+.. list-table:: Regions at RTL freeze
+   :header-rows: 1
+
+   * - region
+     - units and sinks
+     - members
+     - box
+   * - east band
+     - cost unit, selector, lambda macro inputs, ``res_*``
+     - 16,717 cells, 2,562 um2
+     - 32.4 x 141.76 um along the east edge, from the south edge to the bank row's halo, with the lambda macro
+   * - window address
+     - window address generator
+     - 43 cells, 9 um2
+     - 20 x 12.8 um under the middle of the bank row, the row-clamping room and three rows below it
+
+The cost unit and the selector gather the lanes' results through the hand-off registers and drive the result pins,
+so they sit beside the result pins and the lambda macro. The window address generator drives the read address of all
+16 banks, so it sits under the middle of the bank row, beside the room for the row-clamping change.
+
+The scan swap keeps each register in its group, and after every step that adds or removes cells the groups are
+brought up to date by the same query. A new register or logic gate of a cone joins its region wherever the step put
+it. A new buffer or inverter joins only if it was put inside the region, because the repair puts repeaters halfway
+along the long nets into the band and they must stay there to be of use (242 of them in run H). Clock and scan
+buffers whose every load is a member join the same way.
+
+The room for the row clamp (20 x 12 um) has a soft blockage and an M2 obstruction from the floorplan. The soft
+blockage keeps it clear at global placement only, so the placement stage replaces it with hard blockages on the
+stretches of each row between the taps. A hard blockage over a tap fails the placement check. The room then stays free
+of base cells through detailed placement, the clock tree and the closing stage, and the change stage removes the
+blockages and the obstruction before it places its cells.
 
 Pins
 ----
@@ -247,6 +278,11 @@ Checks
 ``scripts/check_floorplan.tcl`` holds a placed database and the flow's settings to this document: the settings
 (utilization, aspect, routing layers, chain count), the outline (aspect within 0.05 of 1.4, starting utilization
 within one point of 62%), each macro's orientation, edge and open channel at its pins, rows clear of the halos, the
-room for the row clamp, every pin on its edge and the clock pin within 10 um of the southwest corner, and the 16 chains
-traced from ``scan_in`` to ``scan_out`` with their clocks and last registers. ``tests/cases/floorplan_bad.tcl`` turns a
-bank away from its channel, moves a reference pin to the south edge and cuts a chain, and the check fails on each.
+regions, the room for the row clamp, every pin on its edge and the clock pin within 10 um of the southwest corner, and
+the 16 chains traced from ``scan_in`` to ``scan_out`` with their clocks and last registers. A region fails when one of
+its registers, clock gates or logic gates stands outside it, when it holds none of them, or when its members fill more
+than 80% of its rows. The room fails when a base cell stands in it. ``scripts/check_layout.tcl`` judges the regions and
+the room on the routed database in the same way. ``tests/cases/floorplan_bad.tcl`` turns a bank away from its
+channel, moves a reference pin to the south edge, cuts a chain, moves a cost-unit register out of the band and a gate
+into the room, and the check fails on each. Run G's placement fails the regions too (run record "Placement regions and
+run H").
