@@ -139,6 +139,16 @@ define run_reset_sim
   status=$$?; grep -E '^(ok|FAIL|note:) |^[a-z_]+ is |^apb: ' $3; grep -E '^reset_xsim: [0-9]' $3 || tail -5 $3; exit $$status )
 endef
 
+# $(call run_gate_sim,FILES,PLUSARGS,LOG,DEFINES) runs the testbench once on the sources that the list file FILES names,
+# with the clock-gate watch and any further defines, and prints its gate line and verdict. The exit code is the
+# simulator's.
+define run_gate_sim
+( $(POPPY) sim -f $1 --top spce_tb -nospecify --threads 1 -DGATE_WATCH $(addprefix -D,$4) $2 +period_ns=0.68 > $3 2>&1; \
+  status=$$?; printf '%-8s %-34s %s %s\n' $(notdir $(patsubst %/,%,$(dir $3))) "$2" "$$(grep -h '^gates:' $3)" \
+    "$$(grep -hE '^BENCH (PASS|FAIL)' $3 || echo 'no verdict')"; \
+  exit $$status )
+endef
+
 # Layout checks
 # $(call run_layout_check,SCRIPT,DATABASE,EDIT,LOG,SETTINGS) runs a check script on a stage's database, with an edit
 # script applied first if one is given, and prints the items that failed or are open. The exit code is the script's.
