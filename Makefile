@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock check-clock-trial report-paths scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
+.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock check-clock-trial report-paths gate-sim gate-sim-eco scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
 	eco-source eco-synth eco-reference check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco \
 	signoff-drc-sample signoff-eco-drc-sample
 all: synth
@@ -338,6 +338,47 @@ reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
 reset-sim-eco: $(call stage_db,eco_final) $(VT_CELL_MODELS) $(ECO_SOURCE)/rtl/spce.sv
 	$(reset_sim)
 
+# Clock-gate runs
+# With GATE_WATCH defined the testbench watches the clock pin of every clock gate, and GATE_NETLIST names those pins as
+# the netlists do. Sign-off's bench may not look inside the design, so these runs are the project's own: every bench
+# run on the RTL and on the final netlist, and one run on a copy of the netlist whose cost-unit gate is held open,
+# which must fail.
+GATE_FAULTS := tests/cases/gate_bad.py
+GATE_DIR := $(BUILD)/gates
+gate-sim-eco: private GATE_DIR := $(BUILD)/gates_eco
+gate-sim-eco: private SCAN_NETLIST := $(BUILD)/eco_final/$(DESIGN).v
+gate-sim-eco: private RTL_FILES := $(ECO_RTL_FILES)
+gate-sim-eco: private GATE_BENCH := $(ECO_SOURCE)/tb/spce_tb.sv
+gate-sim-eco: private GATE_RUNS_FROM := eco/design.json
+GATE_BENCH := tb/spce_tb.sv
+GATE_RUNS_FROM := design.json
+
+define gate_sim
+	@test -n "$(KIT_CELL_MODELS)" || { echo "gate-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(GATE_DIR)/rtl $(GATE_DIR)/netlist $(GATE_DIR)/bad
+	@python3 -c 'import json; print("\n".join(json.load(open("$(GATE_RUNS_FROM)"))["bench"]["plusargs"]))' > $(GATE_DIR)/runs.txt
+	@printf '%s\n' $(GATE_BENCH) $(RTL_FILES) $(addprefix -v ,$(wildcard tb/models/*.v)) > $(GATE_DIR)/rtl.f
+	@printf '%s\n' $(GATE_BENCH) $(SCAN_NETLIST) $(addprefix -v ,$(SIM_NETLIST_MODELS)) > $(GATE_DIR)/netlist.f
+	@echo "gate runs: $(GATE_BENCH) on the RTL and on $(SCAN_NETLIST), logs in $(GATE_DIR)"
+	@failed=0; index=0; while read -r args; do \
+	  index=$$((index + 1)); \
+	  $(call run_gate_sim,$(GATE_DIR)/rtl.f,$$args,$(GATE_DIR)/rtl/run$$index.log) || failed=$$((failed + 1)); \
+	  $(call run_gate_sim,$(GATE_DIR)/netlist.f,$$args,$(GATE_DIR)/netlist/run$$index.log,GATE_NETLIST) || failed=$$((failed + 1)); \
+	done < $(GATE_DIR)/runs.txt; \
+	echo "gate_sim: $$failed of $$((2 * index)) runs failed"; test $$failed -eq 0 -a $$index -gt 0
+	@python3 $(GATE_FAULTS) $(SCAN_NETLIST) $(GATE_DIR)/bad/open.v
+	@printf '%s\n' $(GATE_BENCH) $(GATE_DIR)/bad/open.v $(addprefix -v ,$(SIM_NETLIST_MODELS)) > $(GATE_DIR)/bad/open.f
+	@status=0; $(call run_gate_sim,$(GATE_DIR)/bad/open.f,$$(head -1 $(GATE_DIR)/runs.txt),$(GATE_DIR)/bad/open.log,GATE_NETLIST) \
+	  || status=$$?; test $$status -ne 0 && grep -q 'gate: clock of u_cost.u_gate' $(GATE_DIR)/bad/open.log \
+	  || { echo "gate-sim: the open gate was not caught (exit $$status)"; exit 1; }
+endef
+
+gate-sim: $(call stage_db,final) $(VT_CELL_MODELS)
+	$(gate_sim)
+
+gate-sim-eco: $(call stage_db,eco_final) $(VT_CELL_MODELS) $(ECO_SOURCE)/rtl/spce.sv
+	$(gate_sim)
+
 # Hand-off views
 # The Liberty model of each corner comes from a session of its own, and the constraints of each mode as the timer
 # reads them. GDS, netlist and parasitics are the final stage's.
@@ -478,9 +519,9 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 
 # The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
 # after a failure, and the target fails if one did.
-SIGNOFF_STEPS := signoff-full signoff-drc-sample check-floorplan check-layout check-clock scan-sim reset-sim equivalence \
+SIGNOFF_STEPS := signoff-full signoff-drc-sample check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim equivalence \
 	views check-views signoff-eco-full signoff-eco-drc-sample check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco \
-	equivalence-eco views-eco check-views-eco
+	gate-sim-eco equivalence-eco views-eco check-views-eco
 # The whole runs draw their sampled points (the DRC windows among them) and their mutants with the command's own seed,
 # as runs F and G did. Each revision's layout is then checked once more on the DRC windows of another draw,
 # DRC_SAMPLE_SEED. A whole run with that seed would draw other mutants too: seed 7's draw of the base left five
@@ -521,7 +562,7 @@ image-eco: $(call stage_db,eco_final)
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
 # so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout. The
 # design checks need only the sources, so they run beside the layout steps on fewer cores.
-CI_STEPS := synth layout check-floorplan check-layout check-clock scan-sim reset-sim signoff-early equivalence
+CI_STEPS := synth layout check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim signoff-early equivalence
 CI_DESIGN_THREADS ?= 6
 
 # $(call run_steps,STEPS) makes each step in turn, reports its time, and fails at the end if one failed.

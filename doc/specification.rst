@@ -299,6 +299,96 @@ flow's own constraints leave ``scan_en`` free, so that functional and shift path
 hold on chain hops between gated and ungated leaves. The sign-off constraints of ``func`` and ``shift`` set it by case
 analysis.
 
+Clock gates
+~~~~~~~~~~~
+
+A gate runs its clock only for the work of the registers behind it. There are 21 gates, each one cell named ``u_icg``
+inside an ``spce_clock_gate`` instance, and each keeps its name, flattened, through synthesis and layout. Most of them
+serve rounds. Such a gate may pass the clock edges from the first cycle ``T`` of a round that uses it up to its last
+edge, the edge that begins cycle ``T + n`` and so loads a register "at ``T + n``" in the terms of the round timeline,
+and it must pass no other edge. The fill gates and the result gate follow their ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - its clock runs for
+     - last edge
+   * - ``u_ref_buffer.u_fill_gate``
+     - reference fill register
+     - every cycle in which ``ref_ready`` is high
+     - the edge that ends that cycle
+   * - ``u_src_buffer.u_fill_gate``
+     - source fill register
+     - every cycle in which ``src_ready`` is high
+     - the edge that ends that cycle
+   * - ``u_ref_buffer.u_line_gate``
+     - window line read registers
+     - rounds with a job
+     - ``T + 17``
+   * - ``u_ref_buffer.u_row_gate``
+     - row broadcast register
+     - rounds with a job
+     - ``T + 18``
+   * - ``u_src_buffer.u_row_gate``
+     - source row read register
+     - rounds with a job
+     - ``T + 9``
+   * - ``u_src_buffer.u_srow_gate``
+     - source broadcast register
+     - rounds with a job
+     - ``T + 10``
+   * - ``u_lanes.g_bank[0].u_gate`` to ``g_bank[2]``
+     - H banks of the column groups minus, zero and plus
+     - rounds with a job
+     - ``T + 30``
+   * - ``u_lanes.u_source_gate``
+     - source delay buffer of the lane array
+     - rounds with a job
+     - ``T + 30``
+   * - ``u_lanes.g_lane[0].u_gate`` to ``g_lane[7]``
+     - the lane's vertical filters, accumulators and hand-off stage
+     - every round of a group
+     - ``T + 43``
+   * - ``u_lanes.u_int_gate``
+     - integer lane, the head of the hand-off chain
+     - every round of a group
+     - ``T + 43``
+   * - ``u_cost.u_gate``
+     - cost unit
+     - rounds with a job, and a core reset
+     - ``T + 54``
+   * - ``u_select.u_result_gate``
+     - result output register
+     - each result that moves from the queue to ``res_data``
+     - the edge after which ``res_valid`` presents it
+
+A round with a job is the job's pass-1 round, which starts in the cycle of its acceptance, or its pass-2 round 64 cycles
+later. A group runs eight rounds, 16 cycles apart, from the acceptance of its first job, whether its slots hold jobs or
+not. The hand-off chain shifts in each of these rounds, so the lanes and the integer lane are also clocked in empty
+rounds.
+
+The last edges follow from the round timeline. The last window line is read at ``T + 15`` and captured in the cycle
+after, so the line read registers take their last edge at ``T + 17``, and the row broadcast register holds row 15 at
+``T + 18``. Source row 7 is read at ``T + 7``, captured at ``T + 9`` and broadcast at ``T + 10``. In the lane array the
+left half of output row ``j`` enters the accumulators at ``T + 15 + j`` and its right half at ``T + 23 + j``, each with
+its source samples from the delay buffer, so the banks and the buffer stop after the right half of row 7 at ``T + 30``.
+The lanes then hand their sums to the cost unit at ``T + 35`` to ``T + 43``. The cost unit's results leave at
+``T + 45`` to ``T + 53``, and its gate passes one more edge after them.
+
+A core reset ends every round. From the edge after the one at which the reset takes effect (the interface document,
+section Resets), every gate except the cost unit's must be stopped, through the reset and after it, until a round, a
+cycle with ready high or a result needs it again. The cost unit's gate runs while the domain is in reset, because the
+unit's valid bits sit behind it and are cleared by the reset, and it must be stopped from the edge at which the domain
+leaves reset.
+
+For example, a group whose first job is accepted in cycle ``G`` and which gets no other job has its last round at
+``G + 112``. Its line read registers stop after ``G + 81``, at the end of the pass-2 round, the cost unit after
+``G + 118`` and the lanes after ``G + 155``. Once the result has been presented, only the gates of the fill registers
+can still pass edges. They load in every cycle in which their port's ready is high, whether a beat comes or not, so that the port
+reaches the gate only through the ready register, and they keep running while the block waits with a fill half open.
+
 Verification
 ------------
 

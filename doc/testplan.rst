@@ -86,6 +86,9 @@ These checks run in every test.
    * - every run
      - A watchdog ends a run that goes past its time limit, and the run fails.
      -
+   * - clock gates
+     - Only in the gate runs (section Clock gates below): every gate passes only the clock edges that its rule allows.
+     - specification, Clock gates
 
 The selector holds an assertion that every pass-1 winner is registered within 64 cycles of the job's acceptance (design
 review, R6). The simulator checks it in every run.
@@ -177,6 +180,8 @@ The bench runs at the planned ``LANES = 8`` only, because sign-off runs it witho
 lane counts are only elaborated. A job accepted in the same cycle as an APB write to its own lambda entry is never set
 up on purpose, since the bench writes only entries that no running job uses. A lambda access meeting a job's lambda read
 in the same cycle happens by chance and is not forced. The scan ports stay low, and scan shift is simulated separately.
+Sign-off's own runs of the bench, its mutant check among them, leave the clock-gate checks out, so a change that only
+keeps a gate open passes them and is caught by the gate runs alone.
 
 Row-clamping revision
 ---------------------
@@ -213,6 +218,53 @@ the two base cases one after the other, with both resets between them, and the f
 The bench never presents a job while ``HEIGHT`` is written, as the interface document requires, and job control's
 assertions check that the window row and ``HEIGHT`` hold still in the two cycles before each transfer.
 
+Clock gates
+-----------
+
+A clock gate left open changes no port: the registers behind it load values that their valid bits or the next round
+start overwrite. Only a check on the gates themselves can see it, and sign-off's rules keep its bench at the ports of
+``spce``, outside the design. The gate checks are therefore a part of ``tb/spce_tb.sv`` that only the project's own gate
+runs build. With ``GATE_WATCH`` defined, the bench watches the clock pin of every gate cell,
+``dut.u_cost.u_gate.u_icg.GCLK`` and its 20 siblings. With ``GATE_NETLIST`` defined too, it names the same pins as a
+netlist names them, flattened and escaped (``dut.\u_cost.u_gate.u_icg .GCLK``), which is the same in the synthesized and
+final netlists of both revisions. Sign-off builds the bench without either, and its check that the bench stays outside
+the design still passes.
+
+From the edge after the first core reset takes effect, the watch judges every edge that a gate passes by the rules of
+the specification, section Clock gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - gates
+     - an edge is allowed when
+   * - the gates that serve rounds with a job (the line, row, source row, source broadcast, bank, source delay buffer
+       and cost unit gates)
+     - it lies from the start of a round with a job up to the gate's last edge. The bench takes each job's pass-1 round
+       from its handshake and its pass-2 round 64 cycles later.
+   * - the eight lanes and the integer lane
+     - it lies from the start of any round of a group up to ``T + 43``. A group's eight rounds start 16 cycles apart
+       from the handshake of its first job, which is a handshake more than 127 cycles after the last group's start.
+   * - the two fill registers
+     - the port's ready was high in the cycle that the edge ends
+   * - the result output register
+     - ``res_valid`` is high after it, and before it ``res_valid`` was low or the result was taken
+   * - the cost unit alone
+     - the core is in reset, up to the edge at which it leaves reset
+
+A core reset ends every round, so from the edge after the one at which it takes effect only the cost unit's gate may
+run. The first fault of each gate is reported once, as ``gate: clock of u_cost.u_gate ran at cycle ...``, and the run
+ends with ``BENCH FAIL`` and an ``$error``. Before its verdict each run prints ``gates: 21 clock gates watched for N
+cycles``, and a gate that never ran in the run is an error too, since it would show a probe that sees no clock.
+
+The gate runs are the 12 runs of each revision's bench, on the RTL and on the final netlist with the kit's cell
+models: ``make gate-sim`` for the base (CI and ``make signoff``) and ``make gate-sim-eco`` for the revision (``make
+signoff``). Each also runs a copy of the final netlist whose cost-unit gate is held open, which must fail. To build a run
+by hand, add ``-DGATE_WATCH`` to the command at the top, and for a netlist ``-DGATE_NETLIST`` as well, with the netlist,
+the kit's cell models and the macro models of ``tb/models`` in place of ``rtl/*.sv``. The run record "Clock gate checks"
+gives the results and the mutants that they catch.
+
 Gate-level checks of the final netlist
 --------------------------------------
 
@@ -239,17 +291,21 @@ The sign-off command's mutant check runs in CI. It now catches all 30 mutants dr
 drawn in control logic, against bars of 26 and 14, in about 14 minutes. On commit ``0452470`` one more survived,
 ``u_cost.weighted_4[28]`` stuck at 0 in the saturation test of the weighted SSE term, because no case drove that term
 past bit 27 without also setting a lower bit of the test. The last job of case ``stalls`` now does, and catches it. Two
-mutants survive and have no better test:
+mutants survive there:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no run catches it
+     - what catches it
    * - 110
      - ``u_lanes.g_lane[6].busy[0]`` stuck at 1
-     - It only keeps lane 6's clock gate open longer, which changes power and no output.
+     - It keeps lane 6's clock gate open, which changes power and no output. The gate runs catch it, applied by hand.
    * - 111
      - ``hand_busy != 0`` stuck at 1 in the hand-off counter
-     - It only keeps the hand-off chain's clock gate open, which changes power and no output.
+     - It keeps the clock gates of every lane and of the integer lane open nearly always. The gate runs catch it,
+       applied by hand.
+
+Sign-off's check cannot count them as caught, since it runs the bench without ``GATE_WATCH``. The same holds for the
+clock-gate mutants of the second draw (the run record "Sign-off's second draw (seed 7)").

@@ -1,6 +1,6 @@
 diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
---- a/tb/spce_tb.sv	2026-12-25 21:25:26.492209337 +0000
-+++ b/tb/spce_tb.sv	2026-12-25 22:00:29.055561852 +0000
+--- a/tb/spce_tb.sv	2026-12-26 12:05:27.082460996 +0000
++++ b/tb/spce_tb.sv	2026-12-26 12:05:27.097898659 +0000
 @@ -18,6 +18,7 @@
    localparam logic [11:0] ADDR_K_SSE = 12'h010;
    localparam logic [11:0] ADDR_K_SSIM = 12'h014;
@@ -25,7 +25,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
  
    // Clock generators
    // The pclk edges sit 1 ps off the 20 ps grid of the clk edges and of the
-@@ -143,7 +146,7 @@
+@@ -146,7 +149,7 @@
    initial begin
      forever begin
        #1000.0;
@@ -34,7 +34,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
          report_error($sformatf("watchdog: run %s still going at %0.0f ns (%0d of %0d results)",
                                 test_name, $realtime, result_count, result_total));
          end_bench();
-@@ -161,15 +164,17 @@
+@@ -164,15 +167,17 @@
    logic [63:0] job_words [0:MAX_JOBS-1];
    logic [95:0] result_words [0:MAX_JOBS-1];
    logic [95:0] alternate_results [0:MAX_JOBS-1];
@@ -53,7 +53,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      string folder;
      folder = {case_root, "/", name};
      for (int i = 0; i < 4; i++) begin
-@@ -189,6 +194,7 @@
+@@ -192,6 +197,7 @@
        job_words[i] = '0;
        result_words[i] = '0;
        alternate_results[i] = '0;
@@ -61,7 +61,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      end
  
      $readmemh({folder, "/counts.hex"}, counts);
-@@ -203,6 +209,9 @@
+@@ -206,6 +212,9 @@
        $readmemh({folder, "/res_alt.hex"}, alternate_results);
      end
      has_alternate = alternate;
@@ -71,7 +71,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
  
      src_total = int'(counts[0]);
      ref_total = int'(counts[1]);
-@@ -299,6 +308,8 @@
+@@ -302,6 +311,8 @@
    int src_stall = 0;
    int res_stall = 0;
    int alternate_from = MAX_JOBS;
@@ -80,7 +80,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
  
    // Source fill
    int src_next = 0;
-@@ -353,6 +364,9 @@
+@@ -356,6 +367,9 @@
        return 1'b0;
      if (single_mode && ref_next < 12 * (index + 1))
        return 1'b0;
@@ -90,7 +90,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      return 1'b1;
    endfunction
  
-@@ -673,6 +687,7 @@
+@@ -909,6 +923,7 @@
  
    task automatic pulse_core_reset();
      rst_n = 1'b0;
@@ -98,7 +98,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      #30.0;
      rst_n = 1'b1;
    endtask
-@@ -715,6 +730,8 @@
+@@ -951,6 +966,8 @@
      streams_open = 1'b1;
      program_lambda();
      program_registers(1'b0);
@@ -107,7 +107,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      @(negedge clk);
      jobs_open = 1'b1;
      wait_results(result_total);
-@@ -818,7 +835,7 @@
+@@ -1054,7 +1071,7 @@
        3: apb_expect(ADDR_K_SSE + 12'(4 * index),
                      (alternate_from < MAX_JOBS ? alternate_words[index] : register_words[index]) &
                      register_mask(index), 1'b0);
@@ -116,7 +116,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
        default: apb_write(ADDR_RESULTS, 32'hffff_ffff, 1'b1);
      endcase
    endtask
-@@ -847,12 +864,18 @@
+@@ -1083,12 +1100,18 @@
      apb_expect(ADDR_RESULTS, 32'd0, 1'b0);
      for (int i = 0; i < 4; i++)
        apb_expect(ADDR_K_SSE + 12'(4 * i), reset_register(i), 1'b0);
@@ -135,7 +135,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      apb_write(lambda_address(qp_a) | 12'd2, 32'hffff_ffff, 1'b0);
      apb_expect(lambda_address(qp_a), 32'h001f_ffff, 1'b0);
      lambda_known[qp_a] = 32'h001f_ffff;
-@@ -868,8 +891,8 @@
+@@ -1104,8 +1127,8 @@
      apb_expect(ADDR_ID, ID_VALUE, 1'b0);
      apb_expect(ADDR_STATUS, 32'd0, 1'b0);
      apb_expect(ADDR_RESULTS, 32'd0, 1'b0);
@@ -146,7 +146,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      apb_expect(12'h3fc, 32'd0, 1'b1);
      apb_expect(12'h500, 32'd0, 1'b1);
      apb_write(12'h800, 32'h0000_0001, 1'b1);
-@@ -955,9 +978,22 @@
+@@ -1191,9 +1214,22 @@
    endtask
  
    // rst_n at its minimum length, a few ps after a clk edge
@@ -170,7 +170,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
               result_count);
      pulse_core_reset();
    endtask
-@@ -965,6 +1001,7 @@
+@@ -1201,6 +1237,7 @@
    task automatic after_core_reset();
      // An access in the first pclk cycle after the core reset ends
      apb_expect(ADDR_K_SSE, RESET_K_SSE, 1'b0);
@@ -178,7 +178,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      apb_expect(ADDR_RESULTS, 32'd0, 1'b0);
      apb_expect(ADDR_CTRL, 32'd1, 1'b0);
    endtask
-@@ -977,6 +1014,12 @@
+@@ -1213,6 +1250,12 @@
      deadline_ns = 40000.0;
      release_resets();
      program_lambda();
@@ -191,7 +191,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      streams_open = 1'b1;
      @(negedge clk);
      jobs_open = 1'b1;
-@@ -1018,6 +1061,7 @@
+@@ -1254,6 +1297,7 @@
      int qp;
      int abandoned;
      int completed;
@@ -199,7 +199,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      load_case("reset", 1'b0);
      set_stalls(10, 10, 10, 20);
      deadline_ns = 40000.0;
-@@ -1027,11 +1071,18 @@
+@@ -1263,11 +1307,18 @@
      qp = free_qp(0);
      if (qp < 0)
        report_error("case reset leaves no qp entry unused");
@@ -218,7 +218,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      @(negedge clk);
      jobs_open = 1'b1;
  
-@@ -1042,12 +1093,23 @@
+@@ -1278,12 +1329,23 @@
        logic done;
        real delay_ns;
        logic write;
@@ -243,7 +243,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
          begin
            @(posedge apb_psel);
            #(delay_ns);
-@@ -1063,7 +1125,16 @@
+@@ -1299,7 +1361,16 @@
        if (done && !write && rdata != register_words[0])
          report_error($sformatf("apb: K_SSE read %h, expected %h", rdata, register_words[0]));
        // An access in the first pclk cycle after the reset ends
@@ -261,7 +261,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
          apb_read(lambda_address(qp), rdata);
          if (rdata != pattern && rdata != lambda_known[qp])
            report_error($sformatf("apb: lambda[%0d] reads %h after a cut write of %h over %h", qp, rdata,
-@@ -1076,10 +1147,14 @@
+@@ -1312,10 +1383,14 @@
        end
        wait_clk(draw(200));
        // presetn alone while idle
@@ -277,7 +277,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
        end
      end
      wait_results(result_total);
-@@ -1088,6 +1163,7 @@
+@@ -1324,6 +1399,7 @@
        report_error("bench: no APB reset fell inside an access");
      for (int i = 0; i < 4; i++)
        apb_expect(ADDR_K_SSE + 12'(4 * i), register_words[i], 1'b0);
@@ -285,7 +285,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      finish_checks();
    endtask
  
-@@ -1224,6 +1300,62 @@
+@@ -1460,6 +1536,62 @@
      finish_checks();
    endtask
  
@@ -348,7 +348,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
    task automatic run_ctu_small();
      load_case("stalls", 1'b0);
      set_stalls(0, 0, 0, 0);
-@@ -1238,7 +1370,41 @@
+@@ -1474,7 +1606,41 @@
      finish_checks();
    endtask
  
@@ -390,7 +390,7 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1252,19 +1418,20 @@
+@@ -1488,19 +1654,20 @@
      res_random = shuffle(32'h00c0_ffee ^ 32'(seed * 11));
      $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
  
@@ -424,8 +424,9 @@ diff -ruN a/tb/spce_tb.sv b/tb/spce_tb.sv
      end_bench();
    end
  
---- a/tests/cases/README.rst	2026-12-25 21:25:26.492703053 +0000
-+++ b/tests/cases/README.rst	2026-12-25 21:38:18.532213754 +0000
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst	2026-12-26 12:05:27.086839498 +0000
++++ b/tests/cases/README.rst	2026-12-26 12:05:27.098422291 +0000
 @@ -8,6 +8,9 @@
      python3 model/gen_cases.py               # every case
      python3 model/gen_cases.py edges regs    # some of them

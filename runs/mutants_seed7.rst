@@ -57,6 +57,41 @@ No better test was found for any of the six, and the design and the draw of the 
 whole runs of ``make signoff`` keep seed 0, and each revision's layout is checked once more on the DRC windows of
 seed 7 (``make signoff-drc-sample``, ``make signoff-eco-drc-sample``). The probe case is not one of the committed cases.
 
+Clock-gate survivors and the gate runs
+--------------------------------------
+
+The bench now holds clock-gate checks that only the project's own gate runs build (run record "Clock gate checks").
+Survivors 3, 6 and 12, applied by hand to copies of the RTL, fail all 12 of those runs: the cost unit's gate runs
+outside its rounds (3), and the integer lane's gate (6) and bank 0's gate (12) run in the core reset. Sign-off builds
+the bench without these checks, since its rules keep the bench outside the design, so its own count cannot change. The
+check was run again with seed 7 on the bench that holds them and on the unchanged RTL of release 1.0
+(``signoff run signoff/spce.toml --only mutants --seed 7``, sign-off 1.6d, 4 threads):
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 861 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 3 (all): rtl/spce_cost.sv:70: 'rst || hand_valid' stuck at 1, ...
+            note: survivor 6 (all): rtl/spce_lanes.sv:535: bit 3 of a constant inverted in 'int_busy <= 6'd0;', ...
+            note: survivor 12 (all): rtl/spce_clock_gate.sv:9: u_lanes.g_bank[0].u_gate.test_enable inverted ...
+
+The draw and the verdicts are those of the first run: the same six survivors, 25 of 30 over all modules and 19 of 20 in
+control logic. Counting the gate runs, 28 of the 30 and 19 of the 20 are caught, so only survivors 26, 27 and 99 remain
+without a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed 7
+     - all modules
+     - control logic
+   * - sign-off's check, before and after the change
+     - 25 of 30
+     - 19 of 20
+   * - with the gate runs
+     - 28 of 30
+     - 19 of 20
+
 DRC windows of seed 7
 ---------------------
 

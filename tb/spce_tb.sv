@@ -124,6 +124,9 @@ module spce_tb;
   int error_count = 0;
 
   task automatic end_bench();
+`ifdef GATE_WATCH
+    gate_summary();
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -498,6 +501,239 @@ module spce_tb;
       end
     end
   end
+
+`ifdef GATE_WATCH
+  // Clock gates
+  // Sign-off builds this bench without GATE_WATCH, since its rules keep a
+  // bench at the design's ports. The project's own gate runs define it and
+  // watch the clock pin of every gate cell, by its RTL name or, with
+  // GATE_NETLIST, by the flat name that the cell keeps in the netlists.
+  localparam int GATES = 21;
+  localparam int GATE_RESULT = 0;
+  localparam int GATE_COST = 1;
+  localparam int GATE_INTEGER = 2;
+  localparam int GATE_LANE = 3;
+  localparam int GATE_BANK = 11;
+  localparam int GATE_SOURCE = 14;
+  localparam int GATE_REF_LINE = 15;
+  localparam int GATE_REF_ROW = 16;
+  localparam int GATE_REF_FILL = 17;
+  localparam int GATE_SRC_ROW = 18;
+  localparam int GATE_SRC_SROW = 19;
+  localparam int GATE_SRC_FILL = 20;
+
+  localparam string GATE_NAMES [GATES] = '{
+    "u_select.u_result_gate",
+    "u_cost.u_gate",
+    "u_lanes.u_int_gate",
+    "u_lanes.g_lane[0].u_gate",
+    "u_lanes.g_lane[1].u_gate",
+    "u_lanes.g_lane[2].u_gate",
+    "u_lanes.g_lane[3].u_gate",
+    "u_lanes.g_lane[4].u_gate",
+    "u_lanes.g_lane[5].u_gate",
+    "u_lanes.g_lane[6].u_gate",
+    "u_lanes.g_lane[7].u_gate",
+    "u_lanes.g_bank[0].u_gate",
+    "u_lanes.g_bank[1].u_gate",
+    "u_lanes.g_bank[2].u_gate",
+    "u_lanes.u_source_gate",
+    "u_ref_buffer.u_line_gate",
+    "u_ref_buffer.u_row_gate",
+    "u_ref_buffer.u_fill_gate",
+    "u_src_buffer.u_row_gate",
+    "u_src_buffer.u_srow_gate",
+    "u_src_buffer.u_fill_gate"
+  };
+
+  // Last edge after the start T of a round that uses the gate, as the edge
+  // that begins cycle T + n; 0 for the gates that follow a port
+  localparam int GATE_LAST_EDGE [GATES] = '{0, 54, 43, 43, 43, 43, 43, 43, 43, 43, 43, 30, 30, 30, 30, 17, 18, 0,
+                                             9, 10, 0};
+
+  // Gates that every round of a group uses, for its hand-off
+  function automatic logic gate_every_round(input int gate);
+    return gate == GATE_INTEGER || (gate >= GATE_LANE && gate < GATE_LANE + 8);
+  endfunction
+
+  wire [GATES-1:0] gate_clock;
+
+`ifdef GATE_NETLIST
+  assign gate_clock[GATE_RESULT] = dut.\u_select.u_result_gate.u_icg .GCLK;
+  assign gate_clock[GATE_COST] = dut.\u_cost.u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_INTEGER] = dut.\u_lanes.u_int_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 0] = dut.\u_lanes.g_lane[0].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 1] = dut.\u_lanes.g_lane[1].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 2] = dut.\u_lanes.g_lane[2].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 3] = dut.\u_lanes.g_lane[3].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 4] = dut.\u_lanes.g_lane[4].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 5] = dut.\u_lanes.g_lane[5].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 6] = dut.\u_lanes.g_lane[6].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_LANE + 7] = dut.\u_lanes.g_lane[7].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_BANK + 0] = dut.\u_lanes.g_bank[0].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_BANK + 1] = dut.\u_lanes.g_bank[1].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_BANK + 2] = dut.\u_lanes.g_bank[2].u_gate.u_icg .GCLK;
+  assign gate_clock[GATE_SOURCE] = dut.\u_lanes.u_source_gate.u_icg .GCLK;
+  assign gate_clock[GATE_REF_LINE] = dut.\u_ref_buffer.u_line_gate.u_icg .GCLK;
+  assign gate_clock[GATE_REF_ROW] = dut.\u_ref_buffer.u_row_gate.u_icg .GCLK;
+  assign gate_clock[GATE_REF_FILL] = dut.\u_ref_buffer.u_fill_gate.u_icg .GCLK;
+  assign gate_clock[GATE_SRC_ROW] = dut.\u_src_buffer.u_row_gate.u_icg .GCLK;
+  assign gate_clock[GATE_SRC_SROW] = dut.\u_src_buffer.u_srow_gate.u_icg .GCLK;
+  assign gate_clock[GATE_SRC_FILL] = dut.\u_src_buffer.u_fill_gate.u_icg .GCLK;
+`else
+  assign gate_clock[GATE_RESULT] = dut.u_select.u_result_gate.u_icg.GCLK;
+  assign gate_clock[GATE_COST] = dut.u_cost.u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_INTEGER] = dut.u_lanes.u_int_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 0] = dut.u_lanes.g_lane[0].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 1] = dut.u_lanes.g_lane[1].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 2] = dut.u_lanes.g_lane[2].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 3] = dut.u_lanes.g_lane[3].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 4] = dut.u_lanes.g_lane[4].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 5] = dut.u_lanes.g_lane[5].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 6] = dut.u_lanes.g_lane[6].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_LANE + 7] = dut.u_lanes.g_lane[7].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_BANK + 0] = dut.u_lanes.g_bank[0].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_BANK + 1] = dut.u_lanes.g_bank[1].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_BANK + 2] = dut.u_lanes.g_bank[2].u_gate.u_icg.GCLK;
+  assign gate_clock[GATE_SOURCE] = dut.u_lanes.u_source_gate.u_icg.GCLK;
+  assign gate_clock[GATE_REF_LINE] = dut.u_ref_buffer.u_line_gate.u_icg.GCLK;
+  assign gate_clock[GATE_REF_ROW] = dut.u_ref_buffer.u_row_gate.u_icg.GCLK;
+  assign gate_clock[GATE_REF_FILL] = dut.u_ref_buffer.u_fill_gate.u_icg.GCLK;
+  assign gate_clock[GATE_SRC_ROW] = dut.u_src_buffer.u_row_gate.u_icg.GCLK;
+  assign gate_clock[GATE_SRC_SROW] = dut.u_src_buffer.u_srow_gate.u_icg.GCLK;
+  assign gate_clock[GATE_SRC_FILL] = dut.u_src_buffer.u_fill_gate.u_icg.GCLK;
+`endif
+
+  // Edges of the gated clocks, collected until the next falling clk edge
+  logic [GATES-1:0] gate_rose = '0;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_edge
+    always @(posedge gate_clock[g])
+      gate_rose[g] = 1'b1;
+  end
+
+  // Round starts, as cycle numbers of the edge that ends the start cycle
+  int unsigned job_rounds [$];
+  int unsigned group_rounds [$];
+  int unsigned group_start = 0;
+  logic group_seen = 1'b0;
+  logic gate_armed = 1'b0;
+  logic [GATES-1:0] gate_reported = '0;
+  int unsigned gate_edges [GATES] = '{default: 0};
+  int unsigned gate_watched = 0;
+
+  // Port values in the middle of each cycle, which the next edge ends
+  logic job_take_before = 1'b0;
+  logic ref_ready_before = 1'b0;
+  logic src_ready_before = 1'b0;
+  logic res_valid_before = 1'b0;
+  logic res_ready_before = 1'b0;
+
+  function automatic logic in_round(input int unsigned starts [$], input int unsigned edge_cycle, input int last);
+    foreach (starts[i])
+      if (edge_cycle >= starts[i] && edge_cycle <= starts[i] + int'(last) - 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic gate_fault(input int gate, input string text);
+    if (!gate_reported[gate]) begin
+      gate_reported[gate] = 1'b1;
+      report_error($sformatf("gate: clock of %s %s", GATE_NAMES[gate], text));
+    end
+  endtask
+
+  // Each falling clk edge judges the rising edge before it. The counters of
+  // the core reset already hold that edge: it is the k-th edge that sees
+  // rst_n low when core_high_edges is 0, else the j-th that sees it high.
+  always @(negedge clk) begin : gate_watch
+    logic [GATES-1:0] rose;
+    int unsigned edge_cycle;
+    logic reset_edge;
+    logic cost_reset;
+    logic new_result;
+    rose = gate_rose;
+    gate_rose = '0;
+    edge_cycle = cycle - 1;
+    reset_edge = core_high_edges == 0 && core_low_edges >= 1 && core_low_edges <= 3;
+    cost_reset = core_low_edges >= 3 && core_high_edges <= 2;
+
+    // Rounds of each job and of each group
+    if (job_take_before) begin
+      if (!group_seen || edge_cycle - group_start >= 128) begin
+        group_seen = 1'b1;
+        group_start = edge_cycle;
+        for (int r = 0; r < 8; r++)
+          group_rounds.push_back(edge_cycle + 16 * r);
+      end
+      job_rounds.push_back(edge_cycle);
+      job_rounds.push_back(edge_cycle + 64);
+    end
+
+    if (gate_armed) begin
+      gate_watched++;
+      new_result = res_valid && (!res_valid_before || res_ready_before);
+      for (int g = 0; g < GATES; g++) begin
+        if (rose[g]) begin
+          gate_edges[g]++;
+          if (g == GATE_RESULT) begin
+            if (!new_result && !reset_edge)
+              gate_fault(g, $sformatf("ran at cycle %0d without presenting a new result", edge_cycle));
+          end else if (g == GATE_REF_FILL || g == GATE_SRC_FILL) begin
+            if (!(g == GATE_REF_FILL ? ref_ready_before : src_ready_before) && !reset_edge)
+              gate_fault(g, $sformatf("ran at cycle %0d after a cycle with %s low", edge_cycle,
+                                      g == GATE_REF_FILL ? "ref_ready" : "src_ready"));
+          end else if (!(g == GATE_COST && cost_reset) &&
+                       !in_round(gate_every_round(g) ? group_rounds : job_rounds, edge_cycle, GATE_LAST_EDGE[g])) begin
+            if (core_quiet)
+              gate_fault(g, $sformatf("ran at cycle %0d in a core reset", edge_cycle));
+            else
+              gate_fault(g, $sformatf("ran at cycle %0d, outside every round that uses it (last edge T+%0d)",
+                                      edge_cycle, GATE_LAST_EDGE[g]));
+          end
+        end
+      end
+    end
+
+    // A core reset ends every round, and the watch starts at the first one
+    if (core_high_edges == 0 && core_low_edges >= 3) begin
+      gate_armed = 1'b1;
+      group_seen = 1'b0;
+      job_rounds.delete();
+      group_rounds.delete();
+    end
+
+    // Rounds that no later edge can reach
+    for (int i = job_rounds.size() - 1; i >= 0; i--)
+      if (job_rounds[i] + 64 < edge_cycle)
+        job_rounds.delete(i);
+    for (int i = group_rounds.size() - 1; i >= 0; i--)
+      if (group_rounds[i] + 64 < edge_cycle)
+        group_rounds.delete(i);
+
+    job_take_before = job_valid && job_ready;
+    ref_ready_before = ref_ready;
+    src_ready_before = src_ready;
+    res_valid_before = res_valid;
+    res_ready_before = res_ready;
+  end
+
+  // A gate that never ran points at a probe that sees no clock
+  task automatic gate_summary();
+    int idle;
+    idle = 0;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_edges[g] == 0) begin
+        $display("ERROR at %0.3f ns: gate: clock of %s never ran in %0d watched cycles", $realtime, GATE_NAMES[g],
+                 gate_watched);
+        idle++;
+      end
+    end
+    error_count += idle;
+    $display("gates: %0d clock gates watched for %0d cycles, %0d never ran, %0d ran out of turn", GATES, gate_watched,
+             idle, $countones(gate_reported));
+  endtask
+`endif
 
   // APB master
   // The master drives and looks 1 ns after each pclk edge, so what it sees is
