@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, a second time later, and again for the lane
-array change and for the row-clamping revision. Each row gives the failing case that was shown, its severity, the fix
-now in the specification and what covers it. Test names are runs of the testbench (``+test=NAME``), described in the
-test plan.
+array change, for the row-clamping revision and for release 1.1. Each row gives the failing case that was shown, its
+severity, the fix now in the specification and what covers it. Test names are runs of the testbench (``+test=NAME``),
+described in the test plan.
 
 First review
 ------------
@@ -217,3 +217,70 @@ corrected to the trial synthesis. Nothing was shown against the two decisions. T
        configuration (``signoff/spce_eco.toml``), at exactly 200 added and 600 moved, as the requirements give them.
      - the goals of ``signoff/spce_eco.toml`` in the revision's sign-off run: 197 added and 13 moved, SIGNOFF PASS
        (run record "Row-clamping ECO")
+
+Release 1.1
+-----------
+
+Release 1.0 was reviewed as a block that chip integration is to accept, at the thin margins and against the budgets.
+The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The placement regions are fences and named only registers, and the scan flops that replace them joined no group,
+       so both regions held only fill (about 11,000 um2). Putting the 3,078 scan flops of the cost unit and selector
+       back would fill the 70 um band to 5 to 10% and shut out the unit's logic.
+     - A region holds its whole unit, found by query: registers, clock gates and the logic of their fan-in cones, a
+       cell shared with another cone staying free. Each region is sized to its members at the core's density (east
+       band 32.4 um, window address region 20 x 12.8 um with the room), the groups follow every step that adds cells,
+       and hard blockages keep the room free through detailed placement (floorplan document, section Regions).
+     - ``make check-floorplan`` and ``make check-layout`` (members inside, at least one, density, no base cell in the
+       room), which run G's layout fails and run H passes; members and densities in the run record "Placement regions
+       and run H"
+   * - L2
+     - high
+     - The row-clamping bill was 197 of 200 on run G, and part of it follows the base: inverters reused on register
+       outputs and repair buffers on the long nets. A new base can take it past 200, seen only at the revision's
+       sign-off.
+     - The change stage writes its bill from the routed positions (cells, base inverters taken, nets over 50 um) and
+       stops above 200, and the repair stage stops when its buffers take the sum past 200. On run H the first count was
+       213 (the register file 220 um from the job pins, and 12 buffers for base nets that the closing stage had left
+       over the slew limit); with BUFx6f port buffers, slew repair in the closing stage and hold mended end by end it
+       is 193.
+     - the bill in the run record "Row-clamping ECO"; sign-off's ``goals`` on ``spce_eco``: 193 added, none moved
+   * - L3
+     - high
+     - A filled east band moves the tree's earliest sinks and the lambda macro's branch; on an earlier netlist the
+       lambda macro was the latest sink at 390.3 ps and the skew 53.4 ps. Judged only at placement, a clock miss shows
+       after routing.
+     - The layout is judged through a trial clock tree before routing: insertion, skew and the port registers' skew
+       (``make check-clock-trial``), with the paths into and out of the band (``make report-paths``).
+     - run H's trial tree: 264.6 to 297.3 ps and 32.7 ps of skew at SS, port registers 31.4 ps; routed, 32.8 ps at SS
+       and 27.5 ps at FF (``make check-clock``)
+   * - L4
+     - medium
+     - The timing models' outputs were 20 to 58 ps more optimistic than sign-off at SS, and ``res_ready`` (the result
+       clock gate's enable) and an APB hold seemed so too; the comparison mixed two extractions and inferred arrivals.
+     - The views are written on sign-off's own extraction, with the derates carried into the clock-to-output arcs, and
+       every port is compared at SS and FF with sign-off's slack and reference arrivals; the bar is 10 ps or
+       pessimistic.
+     - ``make check-views`` and ``make check-views-eco``: on run H every port of both revisions within 1.3 ps of
+       sign-off or pessimistic, apart from the revision's one-cycle timing of ``job_data[63:50]``; the table per port
+       group in the integration notes
+   * - L5
+     - medium
+     - Clock-gate checks change the testbench, which the revision's bench patch edits in 26 hunks, so a hunk can be
+       refused or applied at the wrong place; a probe by RTL name fails the gate-level runs.
+     - The bench checks each clock gate from outside, through names that the RTL and both netlists share, and the bench
+       patch is made again and applied without fuzz.
+     - ``make gate-sim`` and ``make gate-sim-eco``: the 12 runs of each revision's bench on its RTL and final netlist
+       (24 of 24 pass on run H and its revision), failing on a netlist whose cost-unit gate is held open; sign-off's
+       bench and gatesim on both revisions; the run record "Clock gate checks"

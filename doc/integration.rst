@@ -43,7 +43,7 @@ The timing models are written without the port driving cells of the sign-off con
 ports with its own cells. The reports count an output's budget from the reference register's early arrival in setup
 and its late one in hold, with a reconvergence credit, where sign-off takes the register's late arrival in setup and
 its early one in hold without a credit. So their output paths show about 26 ps less setup and hold slack at SS than
-sign-off's (``job_ready``: 80.3 against 106.3 ps). Their input paths agree with sign-off's, apart from the few cells
+sign-off's (on run G, ``job_ready``: 80.3 against 106.3 ps). Their input paths agree with sign-off's, apart from the few cells
 that the layout tool's timer takes slower (section Timing model).
 
 Clocks
@@ -69,59 +69,59 @@ bound what the chip sees inside the block. These are the figures to balance agai
    * - ``clk``
      - SS
      - base
-     - 254.6
-     - 263.7
-     - 297.7
-     - 43.1
+     - 254.9
+     - 263.1
+     - 287.7
+     - 32.8
    * - ``clk``
      - SS
      - row clamping
      - 254.9
-     - 264.1
-     - 298.0
-     - 43.1
+     - 263.2
+     - 287.7
+     - 32.8
    * - ``clk``
      - FF
      - base
-     - 163.0
-     - 176.3
-     - 207.0
-     - 43.9
+     - 167.1
+     - 177.4
+     - 194.6
+     - 27.5
    * - ``clk``
      - FF
      - row clamping
-     - 163.2
-     - 176.6
-     - 207.2
-     - 44.0
+     - 167.1
+     - 177.5
+     - 194.6
+     - 27.5
    * - ``pclk``
      - SS
      - base
-     - 91.6
-     - 93.9
-     - 94.7
-     - 3.0
+     - 116.0
+     - 118.6
+     - 119.5
+     - 3.5
    * - ``pclk``
      - SS
      - row clamping
-     - 91.5
-     - 93.9
-     - 94.7
-     - 3.1
+     - 116.1
+     - 118.8
+     - 119.6
+     - 3.6
    * - ``pclk``
      - FF
      - base
-     - 59.7
-     - 61.4
-     - 62.2
-     - 2.5
+     - 78.9
+     - 81.3
+     - 82.8
+     - 3.9
    * - ``pclk``
      - FF
      - row clamping
-     - 59.7
-     - 61.4
-     - 62.2
-     - 2.6
+     - 78.9
+     - 81.4
+     - 83.1
+     - 4.2
 
 The clock gates pass the clock in both modes, so the tree is the same. ``make check-clock`` also prints, for
 information, the worst port slack counted from the pins with no outside latency. A chip that balanced against the pin
@@ -170,10 +170,8 @@ Timing model
 
 The Liberty models count every arc from the clock pin, with the block's tree inside. The ``clk`` and ``pclk`` pins
 carry the tree as minimum and maximum clock tree path arcs at nominal delay, so the chip's tree builder sees each pin as
-a sink with that latency (at SS and a sharp clock edge, 233.6 to 290.2 ps on ``clk``; these include the clock gates and
-SRAMs and so span more than the registers in section Clocks). At SS and sharp edges the setup arcs of the ``clk``
-inputs are −97 to +41 ps, their hold arcs 78 to 200 ps and the clock-to-output arcs 384 to 540 ps, because all of them
-contain the tree.
+a sink with that latency. These arcs include the clock gates and SRAMs, and so span more than the registers in section
+Clocks. The setup, hold and clock-to-output arcs of the ports all contain the tree as well.
 
 The other arcs carry the block's own on-chip variation: 5% early and late, and 10% on the SRAMs. The checks come
 out of the model writer with it, and its clock-to-output arcs, which it writes at nominal delay, are scaled by the
@@ -185,7 +183,7 @@ The port budgets count from the register nearest the mean clock arrival, and sig
 arrival in setup and its early one in hold, for inputs and outputs alike. A chip that clocks its interface registers
 one mean insertion after the block's clock pin (section Clocks), under its own on-chip variation, sees about the same.
 
-.. list-table:: Sign-off's reference arrivals, base (ps)
+.. list-table:: Sign-off's reference arrivals, base, run H (ps)
    :header-rows: 1
 
    * - clock
@@ -195,24 +193,24 @@ one mean insertion after the block's clock pin (section Clocks), under its own o
      - late
    * - ``clk``
      - SS
-     - 239.1
-     - 258.5
-     - 278.0
+     - 240.0
+     - 259.8
+     - 279.6
    * - ``clk``
      - FF
-     - 160.9
-     - 174.1
-     - 187.3
+     - 163.8
+     - 176.6
+     - 189.5
    * - ``pclk``
      - SS
-     - 86.5
-     - 93.4
-     - 100.3
+     - 111.2
+     - 119.8
+     - 128.4
    * - ``pclk``
      - FF
-     - 57.3
-     - 61.6
-     - 65.9
+     - 77.0
+     - 82.7
+     - 88.4
 
 ``make check-views`` and ``make check-views-eco`` judge the models against sign-off. Each model is timed as the chip
 will time it, in a test top with a BUFx2 on every input, a BUFx4 on each clock and 4 fF on every output, and with the
@@ -221,42 +219,42 @@ compared with sign-off's own. Sign-off lists each end with its worst start only,
 worse start is missing from its list (45 inputs at SS, mostly APB setup), and the session that wrote the model gives
 that input's slack. The layout tool's timer in that session is never more than 0.2 ps better off than sign-off on the
 same extraction, though on some cells it is a few ps slower. A model more than 10 ps optimistic on any port fails. On
-run G every port of both revisions is within 2 ps on the optimistic side:
+run H every port of both revisions is within 1.3 ps on the optimistic side (run G: 2.0 ps):
 
-.. csv-table:: Models against sign-off, run G (ps; model's slack less sign-off's, positive if optimistic)
+.. csv-table:: Models against sign-off, run H (ps; model's slack less sign-off's, positive if optimistic)
    :header: "interface", "corner", "revision", "ports", "worst port", "model", "sign-off", "difference", "least"
 
-   "job in", "SS", "base", 52, "``job_data[11]`` setup", 98.9, 98.2, 0.8, "−0.8 (``job_data[43]`` hold)"
-   "job in", "SS", "row clamping", 66, "``job_data[11]`` setup", 98.7, 97.8, 0.9, "−1361.2 (``job_data[50]`` setup)"
-   "job in", "FF", "base", 52, "``job_data[10]`` hold", 61.6, 61.2, 0.4, "−0.3 (``job_data[43]`` hold)"
-   "job in", "FF", "row clamping", 66, "``job_data[10]`` hold", 61.9, 61.6, 0.4, "−1360.5 (``job_data[50]`` setup)"
-   "reference fill", "SS", "base", 258, "``ref_data[102]`` setup", 61.4, 60.9, 0.5, "−2.4 (``ref_valid`` hold)"
-   "reference fill", "SS", "row clamping", 258, "``ref_data[102]`` setup", 61.2, 60.5, 0.6, "−2.4 (``ref_valid`` hold)"
-   "reference fill", "FF", "base", 258, "``ref_data[102]`` setup", 196.2, 195.9, 0.3, "−1.7 (``ref_valid`` hold)"
-   "reference fill", "FF", "row clamping", 258, "``ref_data[135]`` hold", 20.2, 19.9, 0.4, "−1.6 (``ref_valid`` hold)"
-   "source fill", "SS", "base", 130, "``src_data[85]`` hold", 78.6, 77.5, 1.2, "−5.4 (``src_valid`` setup)"
-   "source fill", "SS", "row clamping", 130, "``src_data[85]`` hold", 78.6, 77.4, 1.2, "−5.3 (``src_valid`` setup)"
-   "source fill", "FF", "base", 130, "``src_data[85]`` hold", 17.1, 16.1, 0.9, "−3.1 (``src_valid`` setup)"
-   "source fill", "FF", "row clamping", 130, "``src_data[85]`` hold", 17.4, 16.4, 1.0, "−3.1 (``src_valid`` setup)"
-   "result out", "SS", "base", 84, "``res_ready`` hold", 57.4, 55.5, 1.9, "−0.8 (``res_ready`` setup)"
-   "result out", "SS", "row clamping", 84, "``res_ready`` hold", 57.3, 55.3, 2.0, "−0.7 (``res_ready`` setup)"
-   "result out", "FF", "base", 84, "``res_ready`` hold", 22.4, 21.0, 1.5, "−0.3 (``res_data[17]`` setup)"
-   "result out", "FF", "row clamping", 84, "``res_ready`` hold", 22.7, 21.1, 1.6, "−0.3 (``res_data[17]`` setup)"
-   "APB3", "SS", "base", 71, "``apb_pwdata[17]`` setup", 4547.0, 4546.3, 0.7, "−0.4 (``apb_prdata[13]`` setup)"
-   "APB3", "SS", "row clamping", 71, "``apb_pwdata[22]`` setup", 4529.9, 4529.2, 0.7, "−0.4 (``apb_prdata[13]`` setup)"
-   "APB3", "FF", "base", 71, "``apb_paddr[10]`` setup", 4633.7, 4633.3, 0.4, "−0.2 (``apb_prdata[0]`` setup)"
-   "APB3", "FF", "row clamping", 71, "``apb_paddr[10]`` setup", 4633.6, 4633.2, 0.4, "−0.2 (``apb_prdata[0]`` setup)"
+   "job in", "SS", "base", 52, "``job_valid`` setup", 164.2, 163.7, 0.5, "−0.7 (``job_data[42]`` hold)"
+   "job in", "SS", "row clamping", 66, "``job_valid`` setup", 164.1, 163.6, 0.5, "−1361.6 (``job_data[50]`` setup)"
+   "job in", "FF", "base", 52, "``job_data[47]`` setup", 259.5, 259.2, 0.3, "−0.2 (``job_data[11]`` hold)"
+   "job in", "FF", "row clamping", 66, "``job_data[47]`` setup", 259.4, 259.2, 0.3, "−1360.0 (``job_data[50]`` setup)"
+   "reference fill", "SS", "base", 258, "``ref_data[172]`` hold", 84.9, 84.4, 0.5, "−0.2 (``ref_ready`` setup)"
+   "reference fill", "SS", "row clamping", 258, "``ref_data[176]`` hold", 84.6, 84.1, 0.5, "−0.2 (``ref_ready`` setup)"
+   "reference fill", "FF", "base", 258, "``ref_data[183]`` hold", 28.7, 28.4, 0.3, "−0.2 (``ref_ready`` setup)"
+   "reference fill", "FF", "row clamping", 258, "``ref_data[183]`` hold", 28.8, 28.5, 0.3, "−0.1 (``ref_ready`` setup)"
+   "source fill", "SS", "base", 130, "``src_data[94]`` hold", 83.1, 81.8, 1.3, "−4.8 (``src_valid`` setup)"
+   "source fill", "SS", "row clamping", 130, "``src_data[94]`` hold", 83.2, 81.9, 1.3, "−4.8 (``src_valid`` setup)"
+   "source fill", "FF", "base", 130, "``src_data[94]`` hold", 23.3, 22.3, 1.0, "−3.1 (``src_valid`` setup)"
+   "source fill", "FF", "row clamping", 130, "``src_data[94]`` hold", 23.3, 22.4, 1.0, "−3.1 (``src_valid`` setup)"
+   "result out", "SS", "base", 84, "``res_ready`` hold", 69.1, 68.9, 0.3, "−10.7 (``res_ready`` setup)"
+   "result out", "SS", "row clamping", 84, "``res_ready`` hold", 69.3, 69.0, 0.3, "−10.7 (``res_ready`` setup)"
+   "result out", "FF", "base", 84, "``res_data[62]`` hold", 82.7, 82.6, 0.2, "−3.9 (``res_ready`` setup)"
+   "result out", "FF", "row clamping", 84, "``res_data[62]`` hold", 82.7, 82.5, 0.2, "−3.9 (``res_ready`` setup)"
+   "APB3", "SS", "base", 71, "``apb_pwdata[5]`` setup", 4446.1, 4445.5, 0.7, "−0.5 (``apb_paddr[2]`` hold)"
+   "APB3", "SS", "row clamping", 71, "``apb_pwdata[5]`` setup", 4446.0, 4445.4, 0.7, "−0.5 (``apb_paddr[2]`` hold)"
+   "APB3", "FF", "base", 71, "``apb_pwrite`` setup", 4556.6, 4556.2, 0.4, "−0.3 (``apb_paddr[10]`` hold)"
+   "APB3", "FF", "row clamping", 71, "``apb_pwrite`` setup", 4556.6, 4556.2, 0.4, "−0.3 (``apb_paddr[10]`` hold)"
 
 What remains is listed here with its cause:
 
-- ``res_ready`` is about 2 ps optimistic in hold. Its pin sits on a 9.5 fF, 0.86 kΩ wire to the east edge, which the
-  model gives as a pin capacitance. The chip's driver sees that load in full (26.1 ps at SS for a falling edge), and the
-  model adds the wire's own delay of about 4 ps on top, where sign-off's driver takes 27.4 ps for both. The model's arcs
-  into the result clock gate's enable are right: with the port's other ends turned off, it gave 100.7 ps of setup and
-  143.7 ps of hold slack at that gate, and sign-off gives 99.0 and 142.0.
-- Some inputs are a few ps pessimistic (``src_valid`` 5.4 ps in setup at SS), where the layout tool's timer, which
-  writes the model, takes a cell's arc slower than sign-off does (an AO331x1 on ``res_ready``'s path to the result
-  queue: 46.0 ps against 42.2).
+- ``res_ready`` is 0.3 ps optimistic in hold (1.9 ps on run G). Its pin's wire is given to the model as a pin
+  capacitance, so the chip's driver sees that load in full and the model adds the wire's own delay on top. The
+  selector of run H stands beside the result pins and the wire is short. The model's arcs into the result clock gate's
+  enable are right: on run G, with the port's other ends turned off, it gave 100.7 ps of setup and 143.7 ps of hold
+  slack at that gate, and sign-off gave 99.0 and 142.0.
+- Some inputs are a few ps pessimistic (``src_valid`` 4.8 ps and ``res_ready`` 10.7 ps in setup at SS), where the
+  layout tool's timer, which writes the model, takes a cell's arc slower than sign-off does (on run G an AO331x1 on
+  ``res_ready``'s path to the result queue took 46.0 ps against 42.2).
 - In the row-clamping revision, ``job_data[63:50]`` are timed in one cycle, 1,360 ps pessimistic at both corners. The
   model writer leaves out path exceptions that name their ends, so the revision's three-cycle paths from those ports
   to the last-row store are missing. A chip that reads the revision's model must give those pins the same paths
@@ -279,30 +277,32 @@ asserted. ``make scan-sim`` and ``make scan-sim-eco`` trace and shift every chai
      - 1,514 or 1,515 on ``clk``, 76 on ``pclk``
      - 4, 9 and 14
    * - row clamping
-     - as the base, except chains 9 to 11 (1,523, 1,528 and 1,522)
-     - 4, 9 and 14
+     - as the base, except chains 7, 8 and 11 (1,530, 1,515 and 1,527)
+     - 4, 8, 9, 11 and 14
 
 Power
 -----
 
 VDD and VSS are straps on M9, 1.6 um wide, one pair every 10.8 um from the west edge of the core to the east edge. The
-chip grid should join every strap along its length. With the workload of the testbench the block takes about 228 mW at
-SS, of which 152 mW is in the SRAMs. Its own static drop, fed over all its M9 straps, is 1.57% on VDD and 1.78% on VSS
-in the bank channels of the north row, so the chip's grid may drop 1.2% more before the 3% limit is reached.
+chip grid should join every strap along its length. With the workload of the testbench the block takes about 226 mW at
+SS, of which 152 mW is in the SRAMs. Its own static drop, fed over all its M9 straps, is 1.39% on VDD and 1.67% on VSS
+(run H; 1.37% and 1.66% in the revision), at the top of the core and under the bank row, so the chip's grid may drop
+1.3% more before the 3% limit is reached.
 
 Revisions
 ---------
 
 The row-clamping revision adds the ``HEIGHT`` register and the clamp of the interface document (section Row clamping)
-and is otherwise the base. Its layout is the base's with 197 cells added, 7 sized and 13 shifted by a site or two (sign-off's
-``frozen`` figures). The outline, pins, macros, power grid and clock tree are the base's, so the LEF, the pin
+and is otherwise the base. Its layout is run H's with 193 cells added and none moved (sign-off's ``frozen`` and
+``goals`` figures). The outline, pins, macros, power grid and clock tree are the base's, so the LEF, the pin
 positions and the clock figures above hold for both, and a chip that has placed the base takes the revision unchanged.
 What differs for the chip:
 
 - ``job_data[63:50]`` is read. Its paths into the block have three cycles, because the block takes the row two cycles
-  after ``job_valid`` rises at the earliest; the revision's constraints and timing models say so.
+  after ``job_valid`` rises at the earliest. The revision's constraints say so, and its timing models time them in one
+  cycle (section Timing model).
 - ``HEIGHT`` at 0x020 reads and writes in the revision and gives an error in the base.
-- Chains 9, 10 and 11 are 8, 14 and 8 registers longer, with the same inversions.
+- Chains 7, 8 and 11 are 16, 1 and 13 registers longer, and chains 8 and 11 gain an inversion.
 
 Pins and channels
 -----------------

@@ -74,9 +74,9 @@ unchecked. The table lists the records in the order in which they were made.
      - SIGNOFF PASS, 28 checks; setup +12.5 ps and hold +6.2 ps, IR drop 2.96%, no DRC or LVS fault
    * - ``port_budget_views.rst``
      - hand-off views
-     - the timing model's arcs against sign-off's port slack
-     - the model counts from the clock pin with the tree inside; inputs agree within 11 ps, outputs are up to 58 ps
-       optimistic at SS
+     - the timing models' arcs against sign-off's port slack, on one extraction
+     - outputs were 21 to 26 ps optimistic at SS for want of the derates; now every port of both revisions is within
+       2 ps of sign-off or pessimistic (run G), and the old views fail 403 arcs
    * - ``power_grid_lambda.rst``
      - power grid
      - the lambda macro's drop and the rails beside the macros
@@ -91,9 +91,9 @@ unchecked. The table lists the records in the order in which they were made.
      - SIGNOFF PASS with the die-area goal; func setup +20.2 ps at SS, hold +7.7 ps at FF, IR drop 1.78%
    * - ``eco_row_clamp.rst``
      - ECO
-     - the row-clamping revision on run G
-     - 197 cells added (182 and 15 of the repair) and 13 moved by a site or two after three designs; every new register
-       on a base leaf and in a chain; SIGNOFF PASS on ``signoff/spce_eco.toml``, setup +20.4 ps at SS, hold +7.7 ps at FF
+     - the row-clamping revision on run G, and again on run H
+     - run G: 197 cells added (182 and 15 of the repair) and 13 moved after three designs, SIGNOFF PASS; run H: the
+       first count of 213 stopped the stage, 193 after the fixes, none moved, SIGNOFF PASS, setup +7.6 ps at SS, hold +9.9 ps at FF
    * - ``mutants_seed7.rst``
      - sign-off
      - a second draw (seed 7) of mutants and DRC windows
@@ -102,9 +102,24 @@ unchecked. The table lists the records in the order in which they were made.
      - release
      - ``make signoff`` from a clean clone of commit ``5f77cb8``
      - 18 of 18 steps in 2 h 58 min; SIGNOFF PASS for ``spce`` and ``spce_eco``; both final DEFs rebuilt bit for bit
+   * - ``regions_run_h.rst``
+     - floorplan, placement, clock tree
+     - placement regions that hold their units, judged at placement, on the trial tree and at global routing
+     - run G fails the new region checks; run H: east band 17,126 of 17,368 members inside, trial tree skew 32.7 ps,
+       24 gcell edges over capacity against 71
+   * - ``signoff_run_h.rst``
+     - sign-off
+     - run H, the base of release 1.1, commit ``bac6abc``
+     - SIGNOFF PASS; func setup +10.4 ps at SS, hold +9.9 ps at FF, IR drop 1.67%, skew 32.8 ps
+   * - ``clock_gate_checks.rst``
+     - testbench
+     - the clock gates' rules, checked from outside each gate
+     - the gate runs pass 24 of 24 on the RTL and final netlist of each revision and fail on an open gate; the five
+       clock-gate survivors of seeds 0 and 7 fail all 12 runs; sign-off's counts stay as they were, since its bench
+       may not look inside the design
 
-``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run G's sign-off run,
-those of ``spce_eco`` from the revision's, and later runs are held to its figures. It is not edited by hand.
+``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run H's sign-off run,
+those of ``spce_eco`` from the revision's on run H, and later runs are held to its figures. It is not edited by hand.
 
 Flow runs
 ---------
@@ -187,3 +202,11 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - 88 gcell edges over the adjusted capacity, all with free tracks
      - 0
      - 33,691
+   * - run H, placement regions that hold their units, commit ``bac6abc``
+     - final
+     - +10.4 (sign-off)
+     - 0
+     - 9.9 (sign-off)
+     - 24 gcell edges over the adjusted capacity, all with free tracks; 10 after the repair
+     - 0
+     - 33,891

@@ -1,12 +1,95 @@
 Row-clamping ECO
 ================
 
-The row-clamping revision is made on run G, the signed-off base, by ``eco/row_clamp.tcl`` in the ECO stage, then
-repaired in ``eco_repair`` and written out in ``eco_final``. The RTL change is ``eco/rtl.patch``. This record gives the bill of
-cells, the three designs that led to it, the timing before and after, and the equivalence proofs.
+The row-clamping revision is made on the signed-off base by ``eco/row_clamp.tcl`` in the ECO stage, then repaired in
+``eco_repair`` and written out in ``eco_final``. The RTL change is ``eco/rtl.patch``. It was first made on run G for
+release 1.0, and made again on run H for release 1.1 by the same patch and stages. This record gives run H's bill and
+timing first, then the bill of run G, the three designs that led to it, and the equivalence proofs.
 
-The address path before the change
-----------------------------------
+On run H
+--------
+
+Run H moved the register file to the south-east, beside the east band, and the units around the room for the change
+stayed where they were. Before the stage ran, the bank address path and the bill were read again on run H's routed
+database (``make report-paths``, the window address generator to the banks' ``addr_in`` pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run H
+     - run H with the ECO
+   * - bank address paths, setup at SS
+     - +126.4 ps
+     - +130.4 ps
+     - +116.5 ps
+   * - bank address paths, hold at FF
+     - +52.9 ps
+     - +49.6 ps
+     - +57.9 ps
+
+The change stage now writes its bill from the routed positions and stops above 200 cells, and the repair stage stops
+when its buffers take the sum past 200. Its first run on run H stopped there:
+
+.. code-block:: text
+
+    eco: 183 cells added, 30 of them registers
+    eco: net window_row0 spans 216.6 um over 3 pins
+    eco: net last_n0 spans 184.7 um over 5 pins
+    eco_repair: 30 cells of the repair, 213 added in all
+    Error: eco_repair.tcl, 35 eco_repair: 213 cells added in all, more than the limit of 200
+
+The 30 buffers went to three kinds of net. The 14 window-row nets from the job pins to the count beside the register
+file are 220 um long on run H (130 um on run G), and a BUFx2 at each pin broke the slew limit. The four count bits run
+185 um to the slot store in the room. And 12 went to base nets from the hand-off registers into the east band that the
+closing stage had left over the slew limit, which sign-off's electrical check failed on the same layout (run record
+"Placement regions and run H"). The closing stage now repairs slew on its extracted wires, and the port buffers are
+BUFx6f, which cost no cell. Moving the slot decode into the room was tried as well and saved nothing (213 cells),
+since its twelve nets then become three long base nets with the same buffers.
+
+With those changes the repair needed 4 slew buffers, for the count bits. It left 7 scan inputs of new registers with
+1.3 to 9 ps of hold at FF on the flow's extraction, because a new register joins its chain right behind a neighbour.
+The repair's own hold step mended them only with 808 buffers, since it worked against the base's whole margin, so the
+repair stage now puts one buffer at each end under the 10 ps margin.
+
+.. list-table:: Bill on run H
+   :header-rows: 1
+
+   * - group
+     - cells
+     - where
+   * - ``HEIGHT``, its decode, read-back and error
+     - 60
+     - beside the register file
+   * - subtraction and limit to 0..15
+     - 37
+     - beside the register file
+   * - port buffers of ``job_data[63:50]``, BUFx6f
+     - 14
+     - at the pins
+   * - slot decode
+     - 12
+     - beside ``rnd_slot`` and ``accept_q``
+   * - slot store, 16 registers and 16 update cells
+     - 32
+     - the room
+   * - last-row mux, stop logic, counter holds, row select
+     - 27
+     - the room
+   * - repair: slew (4) and hold (7)
+     - 11
+     -
+   * - total
+     - 193
+     -
+
+Eight inverters of the base were taken for inverted register outputs (run G: seven, and a new one for ``slot1``). The
+change stage found the room by its blockages, since run H keeps it by hard blockages between the taps, and it and the
+check of the revision find every base object by name or pin, as before.
+
+The address path before the change (run G)
+------------------------------------------
 
 The plan put the clamp on the bank read-address path, with its compare made a cycle ahead if that path had little
 slack. In run G the window address generator reaches the address pins of the 16 window macros with these slacks
@@ -28,8 +111,8 @@ slack. In run G the window address generator reaches the address pins of the 16 
 A mux of about 50 ps would have fitted. The design below needs none: the counters stop instead, and the address path
 keeps its cells (after the ECO: +113.7 ps and +34.8 ps on the line bits).
 
-Designs tried
--------------
+Designs tried (run G)
+---------------------
 
 Review finding E1 counted 193 to 221 cells for the counts kept in the window address generator, before any repair.
 Each design below forms the count in job control and counts its cells from the routed positions.
@@ -60,8 +143,8 @@ row select forced to row 0. So the count goes only into the slot store, three cy
 and ``rnd_slot`` reaches the counters two cycles after it changes. Both multicycle paths are in ``eco/row_clamp.sdc``
 with their reasons, and assertions in job control check the conditions in every bench run.
 
-The bill
---------
+The bill (run G)
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +193,8 @@ beside the register file only the count's four bits and the port nets are long, 
 slew and 9 for hold. The register file's surroundings are full, so the legaliser put those cells up to 50 um from their
 target.
 
-Timing and clock
-----------------
+Timing and clock (run G)
+------------------------
 
 ``eco_repair`` sized 6 cells for slew and others for setup, added the 15 buffers, and left no setup or hold miss on the
 routed wires.
@@ -152,8 +235,8 @@ The change is proved by three runs:
      - result
    * - the ECO's final netlist against the patched RTL
      - the equivalence tool (``make equivalence-eco``), with hints made from both syntheses (below)
-     - EQUIVALENT, 97 s at 8 threads, on the release's revision layout (``build/spce/eco_final``, identical to release
-       1.0's), after release 1.0
+     - EQUIVALENT, 97 s at 8 threads, on release 1.0's revision layout, and EQUIVALENT on the revision on run H, with
+       the same hints and ``ECO_HINT_KEEP``
    * - the ECO's final netlist against its gate-level reference: the base synthesis netlist with the logic section of
        ``eco/row_clamp.tcl`` applied (``make eco-reference``, ``eco/row_clamp_netlist.tcl``; 182 cells, the 30
        registers as plain flip-flops on the clock port)
@@ -224,8 +307,72 @@ address. The testbench runs ``apb``, ``clamp``
 and ``reset_core`` passed on the ECO's netlist in the simulator, four-state and with the kit's cell models, and
 sign-off's ``gatesim`` runs all 12 runs on the reference and on the final netlist.
 
-Sign-off of the revision
-------------------------
+Sign-off of the revision on run H
+---------------------------------
+
+A whole ``signoff run signoff/spce_eco.toml -j 8 --record`` on the revision's final layout on run H (1 h 18 min) gave
+SIGNOFF PASS, its figures recorded in ``runs/signoff.csv`` under ``spce_eco``:
+
+.. code-block:: text
+
+    PASS  frozen       6 of 6 items passed, 902 s
+            note: clock_tree: frozen.except allows 30 changes
+    PASS  slack        36 of 36 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 3196 s
+    PASS  drc          3 of 3 items passed, 3364 s
+    PASS  mutants      2 of 2 items passed, 3525 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS spce_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run H
+     - run H with the ECO
+   * - setup, func, SS / TT / FF
+     - +10.4 / +116.9 / +154.9 ps
+     - +7.6 / +107.4 / +155.1 ps
+   * - hold, func, SS / TT / FF
+     - +25.7 / +15.5 / +9.9 ps
+     - +25.7 / +15.5 / +9.9 ps
+   * - setup, shift, SS / TT / FF
+     - +334.1 / +455.5 / +522.1 ps
+     - +334.0 / +455.5 / +522.1 ps
+   * - IR drop, VDD and VSS
+     - 1.39% and 1.67%
+     - 1.37% (8.65 mV) and 1.66% (10.5 mV)
+   * - power on the workload
+     - 225.8 mW, 151.8 of it in the SRAMs
+     - 225.3 mW, 151.8 of it in the SRAMs
+   * - cells: synthesized, placed
+     - 116,911; 135,316
+     - 117,093 (the reference); 135,509
+   * - clock skew, clock slew, port skew at SS (sign-off)
+     - 26.7 ps, 31.3 ps, 18.5 ps
+     - 26.7 ps, 43.4 ps, 18.4 ps
+   * - wire length, router violations
+     - 886,025 um, 0
+     - 894,285 um, 0
+   * - DRC
+     - 0 on 108 of 540 windows
+     - 0 on 108 of 540 windows
+   * - coverage, mutants
+     - 100% and 99.8%; 30 of 30 and 18 of 20
+     - 100% and 99.8% (557 of 558 branches); 30 of 30 and 18 of 20
+
+Disturbance, from sign-off's ``frozen`` and ``goals`` figures: 193 cells added and none moved. The worst setup path at
+SS is now the change's own, from ``u_job_ctrl.rnd_slot[1]`` through the slot decode to the slot store in the room,
+100 um away (+7.6 ps). The own checks on the revision passed, each failing on its bad case: ``make check-eco``,
+``make check-layout-eco`` (the regions as in the base, hold +10.2 ps at FF on the flow's extraction),
+``make check-clock-eco`` (254.9 to 287.7 ps and 32.8 ps of skew at SS, 27.5 ps at FF), ``make scan-sim-eco`` (chains
+7, 8 and 11 grow by 16, 1 and 13), ``make reset-sim-eco``, ``make gate-sim-eco``, ``make equivalence-eco``
+(EQUIVALENT) and ``make check-views-eco`` (every arc within 1.3 ps of sign-off or pessimistic, apart from the
+one-cycle timing of ``job_data[63:50]``).
+
+
+Sign-off of the revision (run G)
+--------------------------------
 
 A whole ``signoff run signoff/spce_eco.toml -j 8 --record`` on the revision's final layout (the ECO of run G, with the
 configuration of commit ``911f814``; 66 minutes) gave SIGNOFF PASS, its figures recorded in ``runs/signoff.csv``

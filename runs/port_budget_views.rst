@@ -223,9 +223,26 @@ What is left
 - In the revision, ``job_data[63:50]`` are 1,361 ps pessimistic in setup at SS and 1,360 ps at FF. The model writer
   leaves out path exceptions that name their ends, and warns so, and the revision's three-cycle paths from those
   ports are then timed in one. The integration notes tell the chip to give those pins the same multicycle paths.
-- ``spce.spef`` in the views folder is still the flow's extraction, because ``make views`` copies it from the final
-  stage; the models and reports no longer use it.
 
-Not checked: a chip-level timer other than the test top, the shift mode and the typical corner (no models), and run H,
-on which ``make check-views`` runs once its sign-off is done. The test top's clock driver is not derated, which makes
-its late clock arrival 0.6 ps earlier than sign-off's at SS.
+Not checked: a chip-level timer other than the test top, the shift mode and the typical corner (no models). The test
+top's clock driver is not derated, which makes its late clock arrival 0.6 ps earlier than sign-off's at SS.
+
+Run H
+-----
+
+``make views`` now copies sign-off's SPEF into the views folder, and ``make signoff`` runs ``make check-views`` and
+``make check-views-eco`` after each revision's views. On run H, against its sign-off runs:
+
+::
+
+  summary base job in          SS setup    0.5 at job_data[48]     (least   -0.1, 52 ports)
+  summary base source fill     SS hold     1.3 at src_data[94]     (least   -0.0, 130 ports)
+  summary base result out      SS hold     0.3 at res_data[47]     (least    0.1, 84 ports)
+  compare_views: 0 failed of 2380 arcs, bar 10 ps
+  summary eco job in          SS setup    0.5 at job_data[48]     (least -1361.6, 66 ports)
+  summary eco source fill     SS hold     1.3 at src_data[94]     (least   -0.0, 130 ports)
+  summary eco result out      SS hold     0.3 at res_data[51]     (least    0.1, 84 ports)
+  compare_views: 0 failed of 2436 arcs, bar 10 ps
+
+``res_ready`` is 0.3 ps optimistic in hold on run H, where it was 1.9 ps on run G, since the selector now stands beside
+the result pins and the wire from the pin is short.

@@ -2,33 +2,33 @@ name,figure,value
 spce,bench_cycles_per_job,32.08
 spce,bench_traffic_end_ns,15195.6
 spce,bench_traffic_start_ns,4026.6
-spce,cell_area_um2,20651.3
+spce,cell_area_um2,20851.7
 spce,core_area_um2,49541
 spce,die_area_um2,51510.3
 spce,excepted_endpoints,292
 spce,exceptions,14
-spce,hold_slack_ns,0.007749
+spce,hold_slack_ns,0.00993
 spce,max_delays_ns,0.68
 spce,period_ns,0.68
-spce,power_mw,225.813
-spce,setup_slack_ns,0.02017
+spce,power_mw,225.819
+spce,setup_slack_ns,0.010436
 spce,synth_cells,116911
 spce,timed_endpoints,95256
-spce,wire_length_um,861293
+spce,wire_length_um,886025
 spce_eco,bench_cycles_per_job,32.08
 spce_eco,bench_traffic_end_ns,15335.7
 spce_eco,bench_traffic_start_ns,4166.7
-spce_eco,cell_area_um2,20681.6
+spce_eco,cell_area_um2,20882.7
 spce_eco,core_area_um2,49541
 spce_eco,die_area_um2,51510.3
 spce_eco,excepted_endpoints,340
 spce_eco,exceptions,18
-spce_eco,hold_slack_ns,0.007748
+spce_eco,hold_slack_ns,0.009874
 spce_eco,max_delays_ns,0.68
 spce_eco,multicycles,8
 spce_eco,period_ns,0.68
-spce_eco,power_mw,225.343
-spce_eco,setup_slack_ns,0.020354
+spce_eco,power_mw,225.348
+spce_eco,setup_slack_ns,0.007591
 spce_eco,synth_cells,117093
 spce_eco,timed_endpoints,95376
-spce_eco,wire_length_um,871418
+spce_eco,wire_length_um,894285
