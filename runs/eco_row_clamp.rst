@@ -355,8 +355,8 @@ SIGNOFF PASS, its figures recorded in ``runs/signoff.csv`` under ``spce_eco``:
      - 886,025 um, 0
      - 894,285 um, 0
    * - DRC
-     - 0 on 108 of 540 windows
-     - 0 on 108 of 540 windows
+     - 0 on 108 of 540 windows, and on another 108 drawn with seed 7
+     - 0 on 108 of 540 windows, and on another 108 drawn with seed 7 (``PASS drc 3 of 3 items passed, 1106 s``)
    * - coverage, mutants
      - 100% and 99.8%; 30 of 30 and 18 of 20
      - 100% and 99.8% (557 of 558 branches); 30 of 30 and 18 of 20

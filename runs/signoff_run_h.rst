@@ -90,7 +90,10 @@ The band brings the cost unit and selector beside the result pins, and the gathe
 now crosses the block once, on 242 repeaters. The layout has 25 mm more wire and 2,397 more placed cells, and power is
 the same, while skew and IR drop are lower.
 
-What was not checked in full: DRC ran on 108 of the die's 540 windows, with sign-off's default draw, the RTL comparison
+A second draw of DRC windows (``signoff run signoff/spce.toml --only drc --seed 7``, as ``make signoff`` runs it) also
+passed, with no violation on another 108 windows (``PASS drc 3 of 3 items passed, 1125 s``).
+
+What was not checked in full: DRC ran on 216 of the die's 540 windows in the two draws, the RTL comparison
 rests on random cycles for 1,275 of 72,194 points, and every figure that involves the SRAMs rests on their typical
 views and the specification's 2.5 mW each. ``runs/signoff.csv`` holds this run's figures. The project's own checks on
 run H passed, each failing on its bad case: ``make check-floorplan``, ``make check-clock-trial``, ``make check-layout``,

@@ -61,7 +61,7 @@ typical views only.
 | SLVT share (`make check-layout`) | 25% | 14.6% (19,756 of 135,316 logic cells) | 14.6% (19,762 of 135,509) |
 | static IR drop, VDD and VSS | 3% per rail | 1.39% and 1.67% | 1.37% and 1.66% |
 | power on the workload | none | 225.8 mW, 151.8 mW of it in the SRAMs | 225.3 mW, 151.8 mW of it in the SRAMs |
-| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows) | 0 (DRC on 108 of 540 windows) |
+| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, and on another 108 drawn with seed 7) | 0 (the same two draws) |
 | outline, die area | about 1.4:1, 62% at the start; die at most 51,520 um2 | 263.628 x 187.92 um core, 1.40:1, 61.5% at the start, 68.4% at the end; die 51,510 um2 | the same outline |
 | size at 8 lanes | about 117,000 cells (corrected plan) | 116,911 synthesized, 135,316 placed | 117,093 in its reference, 135,509 placed |
 | coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
@@ -112,6 +112,8 @@ What is closed
 What is open
 ------------
 
+- `make signoff` from a clean clone of the release 1.1 commit has not been run, so release 1.1 is not cut (section
+  Release 1.1). Each step that it runs has passed on run H and its revision, in separate runs.
 - Sign-off's mutant check still counts the five mutants that hold a clock gate open as survivors (seed 0: 110 and 111;
   seed 7: 3, 6 and 12), because its rules keep the bench out of the design. The project's gate runs catch all five
   (`make gate-sim`, `make gate-sim-eco`, `runs/clock_gate_checks.rst`). Seed 7 also leaves three survivors that no
