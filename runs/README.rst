@@ -117,6 +117,11 @@ unchecked. The table lists the records in the order in which they were made.
      - the gate runs pass 24 of 24 on the RTL and final netlist of each revision and fail on an open gate; the five
        clock-gate survivors of seeds 0 and 7 fail all 12 runs; sign-off's counts stay as they were, since its bench
        may not look inside the design
+   * - ``release_1_1.rst``
+     - release
+     - ``make signoff`` from a clean clone of commit ``28a9eb4``
+     - 23 of 23 steps in 3 h 15 min; SIGNOFF PASS for ``spce`` and ``spce_eco``; both final DEFs rebuilt bit for bit as
+       run H and its revision
 
 ``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run H's sign-off run,
 those of ``spce_eco`` from the revision's on run H, and later runs are held to its figures. It is not edited by hand.

@@ -34,9 +34,12 @@ the limits are the locked ones and the RTL is frozen as in release 1.0.
 - The clock gates' rules are in the specification, and the bench checks them from outside each gate
   (`runs/clock_gate_checks.rst`).
 
-Release 1.1 is not cut yet. Both of its revisions pass their whole sign-off runs, and every own check passes on
-them, but `make signoff` from a clean clone of the release commit, which rebuilds both from the RTL and holds them to
-`runs/signoff.csv`, has not been run (about three hours at 8 threads).
+Release 1.1 is commit `28a9eb4` (`runs/release_1_1.rst`). `make signoff THREADS=8` in a clean clone of that commit,
+with an empty `build/` and `HOME`, rebuilt both revisions from the RTL to GDS and passed all 23 of its steps in 3 h 15
+min: SIGNOFF PASS for the base and for the row-clamping revision, with sign-off's record check holding both to
+`runs/signoff.csv`, and every own check passing and failing on its bad case. Both final DEFs came out bit for bit as
+run H's and its revision's, so the table below holds for the release. To rebuild it, run the same command in a clean
+clone of that commit. Later commits add only the release's record and this paragraph.
 
 Release 1.0 is commit `5f77cb8` (`runs/release_1_0.rst`). To rebuild it, check out that commit in a clean clone and run
 `make signoff THREADS=8`, which took 2 h 58 min and passed all 18 of its steps.
@@ -46,9 +49,9 @@ Targets and results
 
 The figures are those of the two revisions' sign-off runs on release 1.1's layouts: run H for the base (layout commit
 `bac6abc`, `runs/signoff_run_h.rst`) and the ECO of `eco/row_clamp.tcl` on run H for the row-clamping revision
-(`runs/eco_row_clamp.rst`), both recorded in `runs/signoff.csv`. Figures are at the slow corner (SS, 0.63 V, 100 C)
-unless the row says otherwise, and every figure that involves the SRAMs is an estimate, because the fakeram macros have
-typical views only.
+(`runs/eco_row_clamp.rst`), both recorded in `runs/signoff.csv`; release 1.1's `make signoff` run of commit `28a9eb4`
+gave the same figures (`runs/release_1_1.rst`). Figures are at the slow corner (SS, 0.63 V, 100 C) unless the row says
+otherwise, and every figure that involves the SRAMs is an estimate, because the fakeram macros have typical views only.
 
 | target | limit | base (run H) | row-clamping revision |
 |---|---|---|---|
@@ -112,8 +115,6 @@ What is closed
 What is open
 ------------
 
-- `make signoff` from a clean clone of the release 1.1 commit has not been run, so release 1.1 is not cut (section
-  Release 1.1). Each step that it runs has passed on run H and its revision, in separate runs.
 - Sign-off's mutant check still counts the five mutants that hold a clock gate open as survivors (seed 0: 110 and 111;
   seed 7: 3, 6 and 12), because its rules keep the bench out of the design. The project's gate runs catch all five
   (`make gate-sim`, `make gate-sim-eco`, `runs/clock_gate_checks.rst`). Seed 7 also leaves three survivors that no
@@ -144,7 +145,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the base layout through GDS, the floorplan, trial-tree, layout and clock checks, the scan and reset simulations, the early sign-off check and equivalence |
-| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 2 h 58 min at 8 threads for release 1.0 |
+| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 3 h 15 min at 8 threads for release 1.1 (2 h 58 min for release 1.0) |
 | `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
 | `make build/spce/eco_final/spce.odb` | the row-clamping revision: the ECO, repair and final stages on the base's closed database |
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
