@@ -188,7 +188,7 @@ and 307.4 ps in the bad tree), ``check-layout`` (10 faults), ``scan-sim`` (2), `
 cost unit's gate held open fails the workload run), and on the revision ``check-eco`` (5), ``check-layout-eco`` (9),
 ``check-clock-eco`` (2), ``scan-sim-eco``, ``reset-sim-eco`` and ``gate-sim-eco``. ``check-views`` and
 ``check-views-eco`` compared every port at SS and FF with this run's sign-off reports: worst optimism 1.3 ps
-(``src_data[94]``, hold at SS), worst pessimism 10.7 ps (``res_data[51]``, setup at SS), as on run H.
+(``src_data[94]``, hold at SS), worst pessimism 10.7 ps (``res_ready``, setup at SS), as on run H.
 
 DRC windows
 -----------
