@@ -474,11 +474,26 @@ rows ``v`` to 16 are read as row ``v − 1`` by every candidate of the job, in b
 the last row has ``v = 1``, and the reference cache sends the last picture row as its row 0. With ``HEIGHT`` at zero the
 window is read as written, and the results equal the base revision's bit for bit.
 
-The count is taken in the cycle of the job's transfer and kept until the job's result, so a job accepted before a write
-to ``HEIGHT`` keeps the old height through both passes. ``HEIGHT`` must be written while no job waits at the job port
-(``job_valid`` low), and the next job is presented once ``apb_pready`` has completed the write; that job and every later
-one use the new height. A job that waits during the write gets an undefined count, and an assertion of the RTL flags it
-in simulation. ``rst_n`` clears ``HEIGHT`` to zero, and ``presetn`` leaves it.
+The count is taken in the cycle of the job's transfer and kept until the job's result, so a job keeps the height it was
+transferred with through both passes, whatever is written to ``HEIGHT`` after it. ``HEIGHT`` may be written at any time,
+also while jobs wait at the port and run, and every job is scored with one height, the old or the new one, never a mix
+of their bits. The core performs the write in one core cycle, which we call W, raises the acknowledge at its end, and
+``HEIGHT`` takes the new value two cycles later. No job is transferred in cycles W+3 and W+4, while the new value reaches
+the count. A job transferred in cycle W+2 or earlier uses the old height, and one transferred in W+5 or later the new one.
+
+Seen from the ports, a job transferred after ``apb_pready`` has completed the write uses the new height, because the
+acknowledge needs two ``pclk`` edges to reach the APB side. A job transferred before the write's setup phase uses the old
+height, because the request needs two core edges to reach the core. A job transferred between the two uses either,
+depending on the cycle in which the core performs the write, which the software cannot see. It gets one of the two
+heights, whole.
+
+A write to ``HEIGHT`` holds back a waiting job by two cycles at most, and only when the write falls just before the
+job's round would start. Then the job's slot stays empty for its group, as it does for a job that arrives late, and the
+job is taken by the next free slot.
+
+``rst_n`` clears ``HEIGHT`` to zero, and ``presetn`` leaves it. A core reset in the cycle in which the core performs the
+write, or in one of the next two, leaves ``HEIGHT`` at zero, as it leaves every other register at its reset value
+(section Resets).
 
 Buffers and flow control
 ------------------------
@@ -511,6 +526,12 @@ Job acceptance
 then have its window completely written and its half of the window buffer closed, its source half full, and a place in the
 result queue. A job waits as long as ``job_ready`` is low, and nothing is lost by waiting. The block accepts at most one job
 every 32 cycles on average, and at most four in 128 cycles.
+
+In the row-clamping revision a job is transferred at the earliest in its fourth cycle at the port: ``job_valid`` must
+have been high for three cycles when ``job_ready`` rises, where the base revision needs two. The job's window row is
+registered inside the block and needs the extra cycle to reach the valid-row count (section Row clamping). Only a job that
+arrives at an idle block, or just before its round would start, waits the extra cycle. Pass 1 still resolves within 64
+cycles of the transfer, and a sustained workload, whose jobs wait ahead of their rounds, runs at the same cycles a job.
 
 Results
 ~~~~~~~
@@ -563,11 +584,25 @@ acknowledge to be low. The cases in which a reset meets an access are these:
      - outcome
    * - core reset while the request is high and not yet performed
      - the APB side sees the reset and completes the access with ``apb_pslverr``; the access is not performed
-   * - core reset after the access was performed, before the APB side completed it
+   * - core reset after the access was performed, ``rst_n`` falling more than four core periods before the ``pclk`` edge
+       that completes the access
      - the APB side completes the access with ``apb_pslverr``; a write stays performed unless the reset cleared its register
+   * - core reset after the access was performed, ``rst_n`` falling within four core periods before that edge
+     - the APB side completes the access without ``apb_pslverr``, and the reset then clears a written register of the
+       core to its reset value
    * - request still high when the core leaves reset
      - the core answers it with an error acknowledge and does not perform it
    * - APB reset during an access
      - the access is abandoned; a write that the core had already performed stays performed
    * - access in the first ``pclk`` cycle after either reset
      - performed normally once the core is out of reset
+
+The APB side completes an access at the first ``pclk`` edge at which its synchronizer shows the acknowledge, and takes
+``apb_pslverr`` from the core's error flag at that edge. In a core reset the request, still high, is answered again with
+an error about four core edges after ``rst_n`` falls, while the acknowledge that the APB side has already seen stays in its
+synchronizer. So when ``rst_n`` falls within about four core periods (2.7 ns) before the edge that
+completes the access, a write completes without ``apb_pslverr`` although the core reset then clears the register, and a
+read completes with the data it read. A reset that falls earlier makes the access complete with ``apb_pslverr``, and a
+read then returns zero. This holds for every register that ``rst_n`` clears (``CTRL``, ``K_SSE``, ``K_SSIM``, ``C1``,
+``C2`` and ``HEIGHT``). Software that resets the core writes its settings again after the reset, whatever an access in
+flight returned.
