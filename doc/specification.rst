@@ -410,20 +410,27 @@ A window that starts at or below the picture's last row has no row inside the pi
 last picture row as the window's row 0, and the count of 1 makes every row a copy of it. For example, with a height of
 1080, a block at row 1072 and a vertical integer vector of +20 has ``window_row = 1088`` and a count of 1.
 
-Job control forms ``L`` from ``job_data[63:50]`` and ``HEIGHT`` in the cycle of the job's transfer and stores it in a
-4-bit register of the job's slot, so only the slot's ``L`` goes to the window address generator. The subtraction is a
-ripple of full adders, too slow for one cycle at the slow corner. It gets three cycles instead: a job is accepted at the
-earliest two cycles after ``job_valid`` rose, and the word stands still on the port until the transfer, so the row has
-been stable for two cycles when the store takes it. ``HEIGHT`` must not change while a job waits at the port (the
-interface document, section Row clamping), and an assertion in job control checks both conditions.
+Job control registers ``job_data[63:50]`` in every cycle beside the register file, where ``HEIGHT`` and the count
+stand, and forms ``L`` from the register and ``HEIGHT``. The subtraction is a ripple of full adders, about 1.7 ns at the
+slow corner, so it gets three cycles and no timing exception touches a port. The row register takes the port in every
+cycle, and valid/ready keeps the word still while the job waits. A job is held only once it has been at the port for a
+cycle with no job held, so the register has the job's row two edges before the transfer, and ``HEIGHT`` takes a written
+value two cycles after the write while job control holds no job in those two cycles (the interface document, section
+Row clamping). An assertion in job control checks that neither register changed in the two edges before a transfer.
 
-The window address generator reads the slot's ``L`` from step 1 of each round on. Its line and row counters stop in the
+``L`` goes into a ring of four 4-bit entries that turns at every round start. With one round a pass, a slot's pass-1
+round and its pass-2 round are four round starts apart, so the entry that a job's pass-1 round writes at its start is
+back at the head for its pass-2 round. A round that takes a job writes the head, and every other round takes the next
+entry. The head is all that the window address generator reads, so no slot decode or read multiplexer is needed.
+
+The window address generator reads the head from step 1 of each round on. Its line and row counters stop in the
 step that reaches row ``L`` and stay stopped for the rest of the round, so every later step reads the same line address
 and row select, and the line read that falls in a stopped round reads the same line again. A round with ``L = 0`` stops
 at step 1 and selects row 0 in place of row 1. The bank address path is unchanged, and the stop logic sits on the
-counters' own inputs. ``rnd_slot`` changes only as a round starts, when the counters load their start values, so its
-path into the counters has two cycles (another assertion in job control).
+counters' own inputs. At a round start the counters load their start values whatever the head holds, so the head may
+turn in that cycle.
 
-The change is 197 cells, within the 200 that the requirements allow: 182 in the ECO stage and 15 buffers of its
-repair. Its 30 new registers sit on existing clock leaves and in existing scan chains. Macros, the clock tree and the power grid are unchanged. The ECO's run record
-gives the bill, the timing before and after and the equivalence proof.
+The change is 180 cells, within the 200 that the requirements allow: 175 in the ECO stage and 5 buffers of its repair,
+and eight cells of the read data path are replaced by wider ones under their own names. Its 47 new registers sit on
+existing clock leaves and in existing scan chains. Macros, the clock tree and the power grid are unchanged. The ECO's
+run record gives the bill, the timing before and after and the equivalence proof.
