@@ -1,8 +1,9 @@
 # Row clamping on the routed base database
-# The edit adds the HEIGHT register, the window row and the last valid row of each slot beside job control, and the
-# stop of the window counters beside the window address generator. Every base object is found by its register name or
-# its pin, and the new logic is written out cell by cell, because the scan flops give their values inverted (QN only)
-# and each inverter costs a cell against the change's bill.
+# The edit adds HEIGHT, the window row registers and the count beside the register file, port buffers at the job pins,
+# a gate on hold_valid, and the ring of last valid rows and the stop of the window counters in the room beside the window
+# address generator. Every base object is found by its register name or its pin, and the new logic is written out cell
+# by cell, because the scan flops give their values inverted (QN only) and each inverter costs a cell against the
+# change's bill.
 
 set dbu [$block getDbUnitsPerMicron]
 set lib_vt R
@@ -139,62 +140,133 @@ cell eco_word_low AND4x1 regs A $addr_n(4) B $addr_n(2) C $addr_n(1) D $addr_n(0
 cell eco_word_pending NOR2x1 regs A $pending_n B $addr_n(3) Y word_pending
 cell eco_height_access AND3x1 regs A word_pending B word_high C word_low Y height_access
 cell eco_height_access_n NAND3x1 regs A word_pending B word_high C word_low Y height_access_n
-cell eco_height_write NOR2x1 regs A height_access_n B $write_n Y height_write
-cell eco_height_write_n OR2x2 regs A height_access_n B $write_n Y height_write_n
+cell eco_height_write_n OR3x4 regs A height_access_n B $write_n C $rst Y height_write_n
+
+# Write strobe two cycles after the write, and the hold that job control puts on acceptance in both cycles
+# The two registers stand beside hold_valid, whose gate must see them in the same cycle, and the strobe crosses the
+# block back to HEIGHT.
+cell [flop_name "u_regs.height_quiet\$_DFF_P_"] SDFHx1 hold D height_write_n QN written
+cell [flop_name "u_regs.height_strobe\$_DFF_P_"] SDFHx4 hold D written QN strobe_n
+cell eco_strobe INVx4 hold A strobe_n Y strobe
+cell eco_height_hold_n NOR2x1 hold A written B strobe Y height_hold_n
+
+# Read-back into a read data register
+# Where the base ends the read data's logic in an AND-OR cell with room for one more pair, that cell is replaced by the
+# wider one under the same name, which costs no cell and no stage on the read path. Elsewhere an AND-OR cell or an
+# OR follows the base's logic.
+set replaced {}
+proc read_back {i height height_n} {
+  global block replaced
+  set flop [register "u_regs.apb_rdata\[$i\]"]
+  set data [pin_net $flop D]
+  set last [[driver $data] getInst]
+  set kind [[$last getMaster] getName]
+  if {[llength [$data getITerms]] == 2 && [regexp {^(AO21|AO32)x[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $kind -> form vt]} {
+    if {$height eq ""} {
+      cell eco_height$i INVx1 regs A $height_n Y height$i
+      set height height$i
+    }
+    set pins {}
+    foreach iterm [$last getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set name [$last getName]
+    set place [list [$last getPlacementStatus] [$last getOrient] {*}[$last getLocation]]
+    odb::dbInst_destroy $last
+    set wider [dict get {AO21 AO221x1 AO32 AO322x2} $form]
+    set last [odb::dbInst_create $block [[ord::get_db] findMaster ${wider}_ASAP7_75t_$vt] $name]
+    if {$form eq "AO21"} {
+      set pins [dict create A1 [dict get $pins A1] A2 [dict get $pins A2] C [dict get $pins B] Y [dict get $pins Y] \
+        B1 height_access B2 $height]
+    } else {
+      dict set pins C1 height_access
+      dict set pins C2 $height
+    }
+    dict for {pin target} $pins {
+      [$last findITerm $pin] connect [expr {[string match "*Net*" $target] ? $target : [net $target]}]
+    }
+    lassign $place status orient x y
+    if {$status ne "NONE"} {
+      $last setOrient $orient
+      $last setLocation $x $y
+      $last setPlacementStatus PLACED
+    }
+    lappend replaced $last
+    return
+  }
+  if {$height ne ""} {
+    cell eco_rdata$i AO21x1 regs A1 height_access A2 $height B $data Y rdata$i
+  } else {
+    cell eco_rdata_term$i NOR2x1 regs A height_access_n B $height_n Y rdata_term$i
+    cell eco_rdata$i OR2x2 regs A $data B rdata_term$i Y rdata$i
+  }
+  move_pin $flop D rdata$i
+}
 
 # HEIGHT: hold, write or reset in one cell a bit. The even bits are also needed true by the subtraction below.
 for {set i 0} {$i < 13} {incr i} {
   cell [flop_name "u_regs.height_q\[$i\]\$_DFFE_PP_"] SDFHx2 regs D height_d$i QN height_n$i
-  cell eco_height_next$i AOI221x1 regs A1 height_write A2 [q_n "u_regs.wdata_q\[$i\]"] \
-    B1 height_write_n B2 height_n$i C $rst Y height_d$i
-  set rdata_flop [register "u_regs.apb_rdata\[$i\]"]
-  set rdata_in [pin_net $rdata_flop D]
+  cell eco_height_next$i AOI221x1 regs A1 strobe A2 [q_n "u_regs.wdata_q\[$i\]"] \
+    B1 strobe_n B2 height_n$i C $rst Y height_d$i
   if {$i % 2 == 0} {
     cell eco_height$i INVx2 regs A height_n$i Y height$i
-    cell eco_rdata$i AO21x1 regs A1 height_access A2 height$i B $rdata_in Y rdata$i
+    read_back $i height$i height_n$i
   } else {
-    cell eco_rdata_term$i NOR2x1 regs A height_access_n B height_n$i Y rdata_term$i
-    cell eco_rdata$i OR2x2 regs A $rdata_in B rdata_term$i Y rdata$i
+    read_back $i "" height_n$i
   }
-  move_pin $rdata_flop D rdata$i
 }
+puts "eco: [llength $replaced] read data cells replaced by wider ones"
 
 # The base answers word 8 with an error, and HEIGHT is no error
 set error_flop [register u_regs.apb_err]
 cell eco_error AND2x2 regs A [pin_net $error_flop D] B height_access_n Y error
 move_pin $error_flop D error
 
-# Window row, from the job word bits that the base leaves unread, through port buffers
-# The count sits beside the register file, which run H places 220 um from the job pins (run G: 130 um). A BUFx2
-# broke the slew limit over that distance and the repair added a buffer to each of the 14 nets, so the port buffers
-# are BUFx6f.
+# Waiting job
+# hold_valid keeps its base next state, gated. A job is held only once it has been at the port for a cycle with none
+# held (job_seen), and none is held in the two cycles after a HEIGHT write.
+set waiting [register u_job_ctrl.hold_valid]
+set waiting_next [pin_net $waiting D]
+set waiting_n [pin_net $waiting QN]
+cell eco_job_seen_d AND2x2 hold A $waiting_next B $waiting_n Y job_seen_d
+cell [flop_name "u_job_ctrl.job_seen\$_DFF_P_"] SDFHx1 hold D job_seen_d QN job_seen_n
+cell eco_holdable NAND2x1 hold A $waiting_n B job_seen_n Y holdable
+cell eco_waiting_next AND3x1 hold A $waiting_next B height_hold_n C holdable Y waiting_d
+move_pin $waiting D waiting_d
+
+# Window row, from the job word bits that the base leaves unread, registered beside the count
+# Port buffers carry the bits the 220 um from the job pins. A register at the pin would need a hold buffer as well,
+# since the port's minimum input delay is zero and no clock leaf is early enough. The registers' outputs are the
+# inverted row, which is the addend of the subtraction below.
 for {set i 0} {$i < 14} {incr i} {
   set port [$block findBTerm "job_data\[[expr {50 + $i}]\]"]
   if {$port eq "NULL"} {
     error "eco: no port job_data\[[expr {50 + $i}]\]"
   }
-  cell eco_window_row$i BUFx6f "port $i" A [$port getNet] Y window_row$i
+  cell eco_job_row$i BUFx6f "port $i" A [$port getNet] Y job_row$i
+  cell [flop_name "u_job_ctrl.window_row\[$i\]\$_DFF_P_"] SDFHx1 count D job_row$i QN window_row_n$i
 }
 
 # Rows left: height + ~window_row, 15 bits
 # The full adders give inverted outputs, so their stages alternate: odd stages take ~height, window_row and the
 # inverted carry, even stages height, ~window_row and the carry. Height comes inverted from its registers and true
-# from the inverters above; window_row comes true from its port buffers and inverted from inverters here.
-cell eco_rows_left0 XOR2x2 count A height_n0 B window_row0 Y rows_left0
-cell eco_carry_n1 OR2x2 count A height_n0 B window_row0 Y carry_n1
+# from the inverters above; the window row comes inverted from its registers and true from inverters here.
+cell eco_rows_left0 XNOR2x2 count A height_n0 B window_row_n0 Y rows_left0
+cell eco_carry_n1 NAND2x1 count A height0 B window_row_n0 Y carry_n1
 for {set i 1} {$i < 13} {incr i} {
   if {$i % 2 == 1} {
+    cell eco_window_row$i INVx1 count A window_row_n$i Y window_row$i
     cell eco_adder$i FAx1 count A height_n$i B window_row$i CI carry_n$i CON carry[expr {$i + 1}] SN rows_left$i
   } else {
-    cell eco_window_row_n$i INVx1 count A window_row$i Y window_row_n$i
     cell eco_adder$i FAx1 count A height$i B window_row_n$i CI carry$i CON carry_n[expr {$i + 1}] SN rows_left_n$i
   }
 }
-cell eco_rows_left13 XOR2x2 count A window_row13 B carry_n13 Y rows_left13
-cell eco_window_row_n13 INVx1 count A window_row13 Y window_row_n13
+cell eco_rows_left13 XNOR2x2 count A window_row_n13 B carry_n13 Y rows_left13
 cell eco_positive NAND2x1 count A window_row_n13 B carry_n13 Y positive
 
-# Last valid row, inverted for the slot store: 15 for height 0 or more than 15 rows left, 0 when none is left
+# Last valid row, inverted for the ring: 15 for height 0 or more than 15 rows left, 0 when none is left
 cell eco_zero_low AND5x1 count A height_n0 B height_n1 C height_n2 D height_n3 E height_n4 Y zero_low
 cell eco_zero_middle AND5x1 count A height_n5 B height_n6 C height_n7 D height_n8 E height_n9 Y zero_middle
 cell eco_zero_high AND3x1 count A height_n10 B height_n11 C height_n12 Y zero_high
@@ -209,41 +281,39 @@ foreach i {0 1 2 3} {
   cell eco_last_n$i AOI21x1 count A1 positive A2 rows_left$i B full Y last_n$i
 }
 
-# Slot store, written in the cycle of the transfer into the slot of the round that starts then
-# The slot decode sits beside rnd_slot and accept_q, whose outputs feed the selector's paths too.
+# Ring of last valid rows, turned at every round start
+# The head takes the count at a round start with a transfer and the next entry at any other round start.
+set start_n [q_n u_job_ctrl.rnd_start]
+set start [inverse $start_n start ring]
 set accept_n [q_n u_job_ctrl.accept_q]
-set accept [inverse $accept_n accept slot]
-set slot_n0 [q_n "u_job_ctrl.rnd_slot\[0\]"]
-set slot_n1 [q_n "u_job_ctrl.rnd_slot\[1\]"]
-set slot0 [inverse $slot_n0 slot0 slot]
-set slot1 [inverse $slot_n1 slot1 slot]
-cell eco_round_slot0 AND2x2 slot A $slot_n0 B $slot_n1 Y round_slot0
-cell eco_round_slot1 AND2x2 slot A $slot0 B $slot_n1 Y round_slot1
-cell eco_round_slot2 AND2x2 slot A $slot_n0 B $slot1 Y round_slot2
-cell eco_round_slot3 NOR2x1 slot A $slot_n0 B $slot_n1 Y round_slot3
-for {set k 0} {$k < 4} {incr k} {
-  cell eco_store_write$k AND2x2 slot A $accept B round_slot$k Y store_write$k
-  cell eco_store_write_n$k NAND2x1 slot A $accept B round_slot$k Y store_write_n$k
+set accept [inverse $accept_n accept ring]
+cell eco_turn NOR2x1 ring A $start_n B $accept Y turn
+for {set i 0} {$i < 4} {incr i} {
+  cell [flop_name "u_job_ctrl.ring_head\[$i\]\$_DFFE_PP_"] SDFHx1 ring D ring_d0$i QN ring_n0$i
+}
+for {set k 1} {$k < 4} {incr k} {
   for {set i 0} {$i < 4} {incr i} {
-    cell [flop_name "u_job_ctrl.store_last_row\[$k\]\[$i\]\$_DFFE_PP_"] SDFHx1 job D store_d$k$i QN store_n$k$i
-    cell eco_store_next$k$i AOI22x1 job A1 store_write$k A2 last_n$i B1 store_write_n$k B2 store_n$k$i Y store_d$k$i
+    cell [flop_name "u_job_ctrl.ring_tail\[[expr {$k - 1}]\]\[$i\]\$_DFFE_PP_"] SDFHx1 ring D ring_d$k$i QN ring_n$k$i
+  }
+}
+for {set k 0} {$k < 4} {incr k} {
+  set next [expr {($k + 1) % 4}]
+  for {set i 0} {$i < 4} {incr i} {
+    if {$k == 0} {
+      cell eco_ring_next$k$i AOI222xp33 ring A1 $accept A2 last_n$i B1 turn B2 ring_n$next$i C1 $start_n C2 ring_n$k$i \
+        Y ring_d$k$i
+    } else {
+      cell eco_ring_next$k$i AOI22x1 ring A1 $start A2 ring_n$next$i B1 $start_n B2 ring_n$k$i Y ring_d$k$i
+    }
   }
 }
 
-# The round's last valid row, inverted, from its slot's store
+# Stop at the last valid row, read inverted from the head of the ring
 for {set i 0} {$i < 4} {incr i} {
-  cell eco_stored_low$i AO222x2 window A1 round_slot0 A2 store_n0$i B1 round_slot1 B2 store_n1$i \
-    C1 round_slot2 C2 store_n2$i Y stored_low$i
-  cell eco_round_last_n$i AO21x1 window A1 round_slot3 A2 store_n3$i B stored_low$i Y round_last_n$i
-}
-
-# Stop at the last valid row
-set start_n [q_n u_job_ctrl.rnd_start]
-for {set i 0} {$i < 4} {incr i} {
-  cell eco_row_differs$i XOR2x2 window A [q_n "u_window_addr.step\[$i\]"] B round_last_n$i Y row_differs$i
+  cell eco_row_differs$i XOR2x2 window A [q_n "u_window_addr.step\[$i\]"] B ring_n0$i Y row_differs$i
 }
 cell eco_at_last_n OR4x1 window A row_differs0 B row_differs1 C row_differs2 D row_differs3 Y at_last_n
-cell eco_first_only AND4x1 window A round_last_n0 B round_last_n1 C round_last_n2 D round_last_n3 Y first_only
+cell eco_first_only AND4x1 window A ring_n00 B ring_n01 C ring_n02 D ring_n03 Y first_only
 cell eco_first_only_n INVx1 window A first_only Y first_only_n
 cell eco_stopping NAND3x1 window A stopped_n B at_last_n C first_only_n Y stopping
 cell eco_hold AND3x1 window A stopping B $rst_n C $start_n Y hold
@@ -266,10 +336,10 @@ foreach index {0 1} {
 }
 
 # Places
-# HEIGHT, its decode and read-back and the count stay beside the register file, the slot decode beside rnd_slot and
-# accept_q, and the port buffers at their pins. The slot store and the stop logic go into the room that the floorplan
-# left beside the window address generator. Only the count's four bits then cross the block to the store, and the
-# window row comes from the west pins over about 130 um.
+# HEIGHT, its decode and read-back, the window row registers and the count stay beside the register file, the port
+# buffers at their pins, and the gate of hold_valid beside it. The ring and the stop logic go into the room that the floorplan left
+# beside the window address generator. The window row's 14 bits cross the block to the count and the count's four
+# bits go on to the ring.
 proc centre {names} {
   set x 0
   set y 0
@@ -304,9 +374,9 @@ foreach blockage $rooms {
   odb::dbBlockage_destroy $blockage
 }
 set room [list [expr {($room_x0 + $room_x1) / 2}] [expr {($room_y0 + $room_y1) / 2}]]
-dict set targets job $room
+dict set targets ring $room
 dict set targets window $room
-dict set targets slot [centre {u_job_ctrl.accept_q u_job_ctrl.rnd_slot[0] u_job_ctrl.rnd_slot[1]}]
+dict set targets hold [centre u_job_ctrl.hold_valid]
 dict set targets count [dict get $targets regs]
 
 # The room lies in the fence of the window address generator, which takes only members of its group, so the cells
@@ -322,7 +392,7 @@ foreach region [$block getRegions] {
 }
 foreach entry $added {
   lassign $entry inst group
-  if {$room_group ne "" && $group in {job window}} {
+  if {$room_group ne "" && $group in {ring window}} {
     $room_group addInst $inst
   }
 }
@@ -379,12 +449,16 @@ foreach group [lsort -unique [lmap entry $added {lindex $entry 1}]] {
     puts [format "eco: %3d cells for %s" [llength [lsearch -all -index 1 -exact $added $group]] $group]
   }
 }
+puts "eco:  14 cells for the port buffers"
 
 # Legalisation of the new cells, with every cell of the base held where it stands, so that the leaves and chains
 # below are chosen from the new cells' final places.
 set new_names [dict create]
 foreach entry $added {
   dict set new_names [[lindex $entry 0] getName] 1
+}
+foreach inst $replaced {
+  dict set new_names [$inst getName] 1
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -479,9 +553,11 @@ foreach flop $new_flops {
 }
 
 # Scan chains
-# Each new register goes into the chain of the nearest register on clk, right behind it: it takes that register's
-# scan output and scan enable, and passes its own output to the register that followed. The chain gains one
-# inversion, which the scan test reads from the netlist.
+# Each new register goes into a chain right behind a register on its own clock leaf, the nearest one and if possible
+# one whose successor is on that leaf too, so that the short scan links see no skew (on run H, links to a register on another leaf left seven scan inputs under the hold
+# margin). A register whose leaf has no free link takes the nearest register on clk. It takes that register's scan
+# output and scan enable, and passes its own output to the register that followed. The chain gains one inversion,
+# which the scan test reads from the netlist.
 set hops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} {
@@ -493,7 +569,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [[pin_net $inst QN] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend hops [list $inst $iterm {*}[$inst getLocation]]
+      lappend hops [list $inst $iterm {*}[$inst getLocation] $clock [[[$iterm getInst] findITerm CLK] getNet]]
       break
     }
   }
@@ -504,9 +580,16 @@ foreach flop $new_flops {
   lassign [$flop getLocation] x y
   set best ""
   set best_distance 0
+  set leaf [[$flop findITerm CLK] getNet]
   foreach hop $hops {
-    lassign $hop previous next hop_x hop_y
+    lassign $hop previous next hop_x hop_y hop_clock next_clock
     set distance [expr {abs($hop_x - $x) + abs($hop_y - $y)}]
+    if {$hop_clock ne $leaf} {
+      set distance [expr {$distance + 1000000 * $dbu}]
+    }
+    if {$next_clock ne $leaf} {
+      set distance [expr {$distance + 1000 * $dbu}]
+    }
     if {($best eq "" || $distance < $best_distance) && [lsearch -exact $used $previous] < 0} {
       set best $hop
       set best_distance $distance

@@ -52,8 +52,8 @@ foreach entry $added {
   lappend cells $inst
   incr flops
 }
-if {$flops != 30} {
-  error "eco netlist: $flops new registers, where the change has 30"
+if {$flops != 47} {
+  error "eco netlist: $flops new registers, where the change has 47"
 }
 
 # The change must leave no new pin unconnected.

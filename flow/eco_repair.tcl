@@ -14,7 +14,9 @@ set edit {
   read_sdc [file join $project_dir eco row_clamp.sdc]
   # Long nets of the change that break the slew limit get larger drivers or a buffer, which counts as an added cell.
   repair_design
-  repair_timing -setup -sequence {size vt_swap} -skip_last_gasp
+  # The read data paths of the register file, which the change widens, come out of the repair with about 2 ps of setup
+  # on the flow's extraction, and sign-off extracts on its own, so the repair keeps a margin.
+  repair_timing -setup -setup_margin 10 -sequence {size vt_swap} -skip_last_gasp
 
   # Hold, endpoint by endpoint
   # The new registers join their chains right behind a neighbour, so their scan inputs come a short wire after its

@@ -102,7 +102,7 @@ model = ["tb/models/fakeram7_64x21.v"]
 [frozen]
 start = "build/spce/final/spce.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.height_q*", "u_job_ctrl.store_last_row*", "u_window_addr.stopped*"]
+except = ["u_regs.height_q*", "u_regs.height_strobe*", "u_job_ctrl.job_seen*", "u_job_ctrl.window_row*", "u_job_ctrl.ring_head*", "u_job_ctrl.ring_tail*", "u_window_addr.stopped*"]
 reason = "the new registers of the change are sinks of existing clock leaves"
 
 # Disturbance allowed to the change by the requirements
