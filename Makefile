@@ -379,6 +379,22 @@ gate-sim: $(call stage_db,final) $(VT_CELL_MODELS)
 gate-sim-eco: $(call stage_db,eco_final) $(VT_CELL_MODELS) $(ECO_SOURCE)/rtl/spce.sv
 	$(gate_sim)
 
+# Faults of the row clamp
+# Copies of the revision's RTL in which part of HEIGHT loads a cycle early (a count mixed from two heights) or job
+# control ignores the hold on HEIGHT. The HEIGHT sweep must fail on each by its own checks, and pass on an unchanged copy.
+CLAMP_MUTANT_DIR := $(ECO_BUILD)/mutants
+CLAMP_MUTANT_RUN := +test=clamp_sweep +cases=$(ECO_SOURCE)/tests/cases
+CLAMP_MUTANTS := clean mixed_count no_hold
+
+.PHONY: clamp-mutants
+clamp-mutants: $(ECO_SOURCE)/rtl/spce.sv
+	@python3 tests/cases/clamp_mutants.py prepare $(ECO_SOURCE) $(CLAMP_MUTANT_DIR) $(ECO_RTL_FILES)
+	@for mutant in $(CLAMP_MUTANTS); do \
+	  { status=0; $(call run_gate_sim,$(CLAMP_MUTANT_DIR)/$$mutant/sim.f,$(CLAMP_MUTANT_RUN),$(CLAMP_MUTANT_DIR)/$$mutant/run.log) \
+	    || status=$$?; echo $$status > $(CLAMP_MUTANT_DIR)/$$mutant/status; } & \
+	done; wait
+	@python3 tests/cases/clamp_mutants.py judge $(CLAMP_MUTANT_DIR) $(CLAMP_MUTANTS)
+
 # Hand-off views
 # The Liberty model of each corner comes from a session of its own, and the constraints of each mode as the timer
 # reads them. GDS, netlist and parasitics are the final stage's.
@@ -521,7 +537,7 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 # after a failure, and the target fails if one did.
 SIGNOFF_STEPS := signoff-full signoff-drc-sample check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim equivalence \
 	views check-views signoff-eco-full signoff-eco-drc-sample check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco \
-	gate-sim-eco equivalence-eco views-eco check-views-eco
+	gate-sim-eco clamp-mutants equivalence-eco views-eco check-views-eco
 # The whole runs draw their sampled points (the DRC windows among them) and their mutants with the command's own seed,
 # as runs F and G did. Each revision's layout is then checked once more on the DRC windows of another draw,
 # DRC_SAMPLE_SEED. A whole run with that seed would draw other mutants too: seed 7's draw of the base left five

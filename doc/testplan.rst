@@ -189,8 +189,9 @@ Row-clamping revision
 The revision's bench, model and generator are the base's with the patches of ``eco/`` applied, in the copy that
 ``make eco-source`` builds, and its sign-off design description is ``eco/design.json``. Every run carries
 ``+cases=`` with the copy's case folder. The model takes a ``HEIGHT`` for each job from the case file ``height.hex``
-and clamps each job's window at its last valid row. The bench keeps sign-off's 12 runs: ``+test=integer,edges`` plays
-the two base cases one after the other, with both resets between them, and the freed run is ``+test=clamp``.
+and clamps each job's window at its last valid row. The bench keeps sign-off's 12 runs by playing two tests in one run
+where a run has room: ``+test=integer,edges``, ``+test=single,ctu_small`` and ``+test=reset_xfer,reset_height`` each
+play their cases one after the other, and the freed runs are ``+test=clamp`` and ``+test=clamp_sweep``.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +206,22 @@ the two base cases one after the other, with both resets between them, and the f
        one. Each ``HEIGHT`` change is written while the next job is held back and earlier jobs still run, so jobs in
        flight keep their height. The APB reset and the core reset each come alone with clamped jobs in flight, with
        ``HEIGHT`` read in the first cycle after each; the case then replays from job 0.
+   * - ``clamp_sweep``
+     - 64 jobs streamed without a pause while ``HEIGHT`` is written between 4095 and 4096, which differ in all 13 bits,
+       about 77 times. Each write starts at an offset that is not covered yet, so that every ``clk`` offset of a round
+       start from 2 cycles before the write's setup phase to 89 after it is covered at least twice. The model scores
+       each job under both heights, and the generator keeps only jobs whose two results differ and whose result under
+       any count mixed from the two heights' bits differs from both. A job transferred before the setup phase must give
+       the old result, one transferred after ``apb_pready`` the new one, and one in between exactly one of the two. No
+       job of a write may take the old height after one took the new, and at least one waiting job must be held back
+       by a write. The first job arrives at an idle block and must be transferred in its fourth cycle at the port
+       (review finding M2), with its result checked under a clamping height.
+   * - ``reset_height``
+     - ``rst_n`` alone, ``presetn`` alone and both together, at their minimum lengths, starting in every ``clk`` cycle
+       from 16 before the end of a write of ``HEIGHT`` to 2 after it, and the same for a write of ``C1``, with
+       ``apb_pslverr`` and the read-back judged by the interface document's reset table. After each reset ``HEIGHT`` is
+       read or written in the first ``pclk`` cycle. The run fails unless ``rst_n`` alone clears a completed write both
+       with and without ``apb_pslverr`` (review finding M4).
    * - ``workload``
      - ``HEIGHT`` written to 0 and read back, so the sustained workload gives the base results bit for bit
    * - ``apb``
@@ -213,10 +230,16 @@ the two base cases one after the other, with both resets between them, and the f
    * - ``reset_core``
      - ``HEIGHT`` written to 1 before the first reset, so a reset that failed to clear it would clamp every window
    * - ``reset_apb``
-     - ``HEIGHT`` writes of 4096 and up that the APB reset cuts short, each followed by a read-back
+     - ``HEIGHT`` writes of 4096 and up that the APB reset cuts short, each followed by a read-back, while jobs keep
+       flowing
 
-The bench never presents a job while ``HEIGHT`` is written, as the interface document requires, and job control's
-assertions check that the window row and ``HEIGHT`` hold still in the two cycles before each transfer.
+Job control's assertions check that the window row and ``HEIGHT`` hold still over the two edges before each transfer,
+and the simulator ends a run with a failing exit code when an assertion fails. ``make clamp-mutants`` runs
+``clamp_sweep`` on two faulty copies of the revision's RTL, one whose ``HEIGHT`` loads bits 12 to 7 a cycle early (a
+count mixed from two heights) and one whose job control ignores the hold on ``HEIGHT``, and on an unchanged copy. The
+bench's own checks must fail both faulty copies, without counting the assertions, and pass the unchanged one. The sweep
+shows only which height whole jobs took. That the count settles in its three cycles is shown by timing analysis, and
+that the hold keeps jobs back for exactly two cycles by the assertion, which sign-off's mutant check leaves out.
 
 Clock gates
 -----------

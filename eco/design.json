@@ -66,15 +66,15 @@
       "+test=workload +cases=build/spce_eco/src/tests/cases",
       "+test=stalls +seed=1 +cases=build/spce_eco/src/tests/cases",
       "+test=stalls +seed=2 +cases=build/spce_eco/src/tests/cases",
-      "+test=single +cases=build/spce_eco/src/tests/cases",
+      "+test=single,ctu_small +cases=build/spce_eco/src/tests/cases",
       "+test=integer,edges +cases=build/spce_eco/src/tests/cases",
       "+test=apb +cases=build/spce_eco/src/tests/cases",
       "+test=reset_core +seed=1 +cases=build/spce_eco/src/tests/cases",
       "+test=reset_core +seed=2 +cases=build/spce_eco/src/tests/cases",
       "+test=reset_apb +cases=build/spce_eco/src/tests/cases",
-      "+test=reset_xfer +cases=build/spce_eco/src/tests/cases",
-      "+test=ctu_small +cases=build/spce_eco/src/tests/cases",
-      "+test=clamp +cases=build/spce_eco/src/tests/cases"
+      "+test=reset_xfer,reset_height +cases=build/spce_eco/src/tests/cases",
+      "+test=clamp +cases=build/spce_eco/src/tests/cases",
+      "+test=clamp_sweep +cases=build/spce_eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-25 21:25:26.492346584 +0000
-+++ b/model/gen_cases.py	2026-12-25 21:59:30.855083306 +0000
+--- a/model/gen_cases.py	2026-12-26 21:20:46.231354661 +0000
++++ b/model/gen_cases.py	2026-12-26 21:20:46.249748387 +0000
 @@ -118,12 +118,13 @@
          self.ctus = []
          self.jobs = []
@@ -24,7 +24,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          return job
  
      def beats(self, filler_rng=None):
-@@ -146,7 +148,9 @@
+@@ -142,11 +144,13 @@
+         return src, ref, [job.word() for job in self.jobs]
+ 
+ 
+-def write_case(name, stream, lambdas, regs, regs_alt=None, junk_seed=None, out_dir=None):
++def write_case(name, stream, lambdas, regs, regs_alt=None, junk_seed=None, out_dir=None, heights_alt=None):
      path = (out_dir or REPO / "tests" / "cases") / name
      path.mkdir(parents=True, exist_ok=True)
      src, ref, jobs = stream.beats(random.Random(junk_seed) if junk_seed is not None else None)
@@ -35,7 +40,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      model.write_hex(path / "counts.hex", [len(src), len(ref), len(jobs), len(results)], 8)
      model.write_hex(path / "lambda.hex", lambdas, 6)
-@@ -155,9 +159,11 @@
+@@ -155,16 +159,24 @@
      model.write_hex(path / "ref.hex", ref, 64)
      model.write_hex(path / "job.hex", jobs, 16)
      model.write_hex(path / "res.hex", [r.word() for r in results], 24)
@@ -48,7 +53,22 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          model.write_hex(path / "regs_alt.hex", regs_alt.words(), 8)
          model.write_hex(path / "res_alt.hex", [r.word() for r in alternate], 24)
          outcome["alternate"] = alternate
-@@ -253,6 +259,95 @@
++    if heights_alt is not None:
++        other = model.run_stream(src, ref, jobs, lambdas, regs, heights=heights_alt)
++        model.write_hex(path / "height_alt.hex", heights_alt, 4)
++        model.write_hex(path / "res_height_alt.hex", [r.word() for r in other], 24)
++        outcome["other height"] = other
+ 
+     # read back through the model's own file reader
+-    for alt in ([False, True] if regs_alt is not None else [False]):
+-        case = model.load_case(path, alt)
++    readings = [(False, False)] + [(True, False)] * (regs_alt is not None) + [(False, True)] * (heights_alt is not None)
++    for alt, other_height in readings:
++        case = model.load_case(path, alt, other_height)
+         again = [r.word() for r in model.run_case(case)]
+         if again != case.expected:
+             raise model.ModelError(f"{path}: results read back differ")
+@@ -253,6 +265,185 @@
      return random_case("reset", 47, (32, 32), out_dir)
  
  
@@ -141,18 +161,114 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return outcome
 +
 +
++# HEIGHT written while jobs wait
++# The bench writes the two heights in turn while jobs stream in. 4095 and 4096 differ in all 13 bits and by one line, so
++# a window row gives a count in range under both, one apart. A HEIGHT mixed from their bits can be any height, and so
++# give any count, and with old and new counts of 7 and 8 so can a count mixed from their bits. Every job therefore
++# gives its own result under each of the 16 counts that are not its old or new one, and a mixed count fails the job.
++SWEEP_HEIGHTS = (4095, 4096)
++SWEEP_LAST_ROWS = (7, 3, 7, 11, 0, 7, 5, 9, 7, 1, 13, 7, 2, 6, 7, 10, 4, 7, 8, 12, 7, 14)
++SWEEP_CTU_JOBS = 32
++
++
++def bit_mixes(a, b, width):
++    """Every value whose bits each come from a or from b."""
++    differ = [bit for bit in range(width) if (a ^ b) >> bit & 1]
++    values = set()
++    for pick in range(1 << len(differ)):
++        value = a
++        for n, bit in enumerate(differ):
++            if pick >> n & 1:
++                value ^= 1 << bit
++        values.add(value)
++    return values
++
++
++def mixed_counts(heights, window_row):
++    """Old and new last valid rows of a window under two heights, and every other row that a mix gives."""
++    old, new = (last_valid_row(height, window_row) for height in heights)
++    counts = bit_mixes(old, new, 4) | {last_valid_row(height, window_row) for height in bit_mixes(*heights, 13)}
++    return old, new, counts - {old, new}
++
++
++def sweep_job(rng, stream, scene, ctu, ctu_stats, window_row, last, lambdas, regs):
++    """Adds a job whose results under the two heights differ, and differ from those of every mixed count."""
++    old, new, mixed = mixed_counts(SWEEP_HEIGHTS, window_row)
++    for _ in range(200):
++        bx, by = rng.randrange(8), rng.randrange(8)
++        tx, ty = rng.randint(-3, 3), rng.randint(1, 3)
++        window = scene_window(rng, scene, bx, by, tx, ty)
++        for r in range(max(old, new) + 1, 17):
++            window[r] = [rng.randrange(1024) for _ in range(17)]
++        mvd_x, mvd_y = vector_difference(rng), vector_difference(rng)
++        qp = rng.randint(24, 54)
++        probe = model.Job(0, mvd_x, mvd_y, qp, bx, by, ctu % 2, 0, window_row)
++        source = model.block_source(ctu_stats, bx, by)
++
++        def result(last_row):
++            clamped = model.clamp_window(window, last_row + 1)
++            return model.score_job(probe, clamped, source, lambdas[qp], regs).word()
++
++        own = {result(old), result(new)}
++        if len(own) == 2 and not any(result(row) in own for row in sorted(mixed)):
++            return stream.add_job(ctu, bx, by, mvd_x, mvd_y, qp, last, window, window_row=window_row,
++                                  height=SWEEP_HEIGHTS[0])
++    raise model.ModelError(f"no content found in which window row {window_row} tells every count apart")
++
++
++def clamp_sweep(out_dir):
++    rng = random.Random(97)
++    stream = Stream(rng)
++    lambdas = realistic_lambdas()
++    regs = model.Registers()
++    rows = [SWEEP_HEIGHTS[0] - 1 - SWEEP_LAST_ROWS[n % len(SWEEP_LAST_ROWS)] for n in range(2 * SWEEP_CTU_JOBS)]
++    for n, window_row in enumerate(rows):
++        if n % SWEEP_CTU_JOBS == 0:
++            scene = Scene(rng, contrast=0.6)
++            samples = scene_ctu(rng, scene)
++            ctu_stats = model.SourceCtu(samples)
++            ctu = stream.add_ctu(samples)
++        sweep_job(rng, stream, scene, ctu, ctu_stats, window_row, n % SWEEP_CTU_JOBS == SWEEP_CTU_JOBS - 1, lambdas,
++                  regs)
++    outcome = write_case("clamp_sweep", stream, lambdas, regs, junk_seed=98, out_dir=out_dir,
++                         heights_alt=[SWEEP_HEIGHTS[1]] * len(rows))
++
++    # the written results, read back, against every count that a mix of the heights or of the counts gives
++    case_dir = (out_dir or REPO / "tests" / "cases") / "clamp_sweep"
++    first = model.load_case(case_dir)
++    second = model.load_case(case_dir, other_height=True)
++    require(all(a != b for a, b in zip(first.expected, second.expected)), "every job changes with the height")
++    mixes = Counter()
++    for n, window_row in enumerate(rows):
++        old, new, mixed = mixed_counts(SWEEP_HEIGHTS, window_row)
++        require((old, new) == (last_valid_row(first.heights[n], window_row),
++                               last_valid_row(second.heights[n], window_row)), f"job {n} counts {old} and {new}")
++        require(len(mixed) == 16 - len({old, new}), f"job {n}: the mixes reach every other count")
++        mixes[len(bit_mixes(old, new, 4) - {old, new})] += 1
++    require(mixes[14] > 0, "a job whose old and new counts differ in all four bits")
++    outcome["notes"] = ["jobs by the number of third counts mixed from their old and new counts alone "
++                        + " ".join(f"{k}:{mixes[k]}" for k in sorted(mixes))]
++    return outcome
++
++
  def single(out_dir):
      rng = random.Random(53)
      stream = Stream(rng)
-@@ -481,6 +576,7 @@
+@@ -481,8 +672,13 @@
      "edges": edges,
      "regs": regs_case,
      "reset": reset,
 +    "clamp": clamp,
++    "clamp_sweep": clamp_sweep,
  }
  
++# The revision's build asks for clamp alone, and gets its sweep case with it
++COMPANIONS = {"clamp": ("clamp_sweep",)}
++
  
-@@ -511,6 +607,11 @@
+ # Summary
+ 
+@@ -511,9 +707,19 @@
          print("  " + ", ".join(seen))
      print(f"  largest bits {largest_bits}, ssim {min(r.best.terms['ssim'] for r in results)}"
            f" to {max(r.best.terms['ssim'] for r in results)}")
@@ -164,9 +280,28 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      if "alternate" in outcome:
          changed = sum(a.best.number != r.best.number for a, r in zip(outcome["alternate"], results))
          print(f"  winner changes under the alternate registers: {changed}")
++    if "other height" in outcome:
++        changed = sum(a.best.number != r.best.number for a, r in zip(outcome["other height"], results))
++        print(f"  winner changes under the second height: {changed}")
++    for note in outcome.get("notes", ()):
++        print("  " + note)
+ 
+ 
+ def main():
+@@ -524,7 +730,10 @@
+     unknown = [name for name in args.cases if name not in CASES]
+     if unknown:
+         parser.error(f"unknown case {' '.join(unknown)}")
++    names = []
+     for name in args.cases or CASES:
++        names += [case for case in (name,) + COMPANIONS.get(name, ()) if case not in names]
++    for name in names:
+         summary(name, CASES[name](args.out))
+     return 0
+ 
 diff -ruN a/model/spce_model.py b/model/spce_model.py
---- a/model/spce_model.py	2026-12-25 21:25:26.492416776 +0000
-+++ b/model/spce_model.py	2026-12-25 21:30:43.594903371 +0000
+--- a/model/spce_model.py	2026-12-26 21:20:46.231476870 +0000
++++ b/model/spce_model.py	2026-12-26 21:20:46.249851020 +0000
 @@ -101,6 +101,21 @@
      return prediction
  
@@ -247,21 +382,30 @@ diff -ruN a/model/spce_model.py b/model/spce_model.py
  
  
  # Case files
-@@ -450,11 +475,13 @@
+@@ -450,12 +475,21 @@
      ref: list
      jobs: list
      expected: list
 +    heights: list = None
  
  
- def load_case(case_dir, alternate=False):
+-def load_case(case_dir, alternate=False):
++def load_case(case_dir, alternate=False, other_height=False):
++    """A case as the bench reads it. alternate takes regs_alt.hex and res_alt.hex, and other_height takes
++    height_alt.hex and res_height_alt.hex, the same jobs scored under the case's second height."""
      path = Path(case_dir)
      counts = read_hex(path / "counts.hex")
-+    heights = read_hex(path / "height.hex") if (path / "height.hex").exists() else None
++    height_file = "height_alt.hex" if other_height else "height.hex"
++    heights = read_hex(path / height_file) if (path / height_file).exists() else None
++    if other_height and heights is None:
++        raise ModelError(f"{path}: no height_alt.hex")
      regs_file, res_file = ("regs_alt.hex", "res_alt.hex") if alternate else ("regs.hex", "res.hex")
++    if other_height:
++        res_file = "res_height_alt.hex"
      case = Case(
          path=path,
-@@ -465,15 +492,18 @@
+         counts=counts,
+@@ -465,15 +499,18 @@
          ref=read_hex(path / "ref.hex"),
          jobs=read_hex(path / "job.hex"),
          expected=read_hex(path / res_file),
@@ -271,7 +415,7 @@ diff -ruN a/model/spce_model.py b/model/spce_model.py
      if counts != found or len(case.expected) != len(case.jobs):
          raise ModelError(f"{path}: counts.hex says {counts}, the files hold {found}")
 +    if heights is not None and len(heights) != len(case.jobs):
-+        raise ModelError(f"{path}: height.hex holds {len(heights)} heights for {len(case.jobs)} jobs")
++        raise ModelError(f"{path}: {height_file} holds {len(heights)} heights for {len(case.jobs)} jobs")
      return case
  
  
@@ -281,7 +425,7 @@ diff -ruN a/model/spce_model.py b/model/spce_model.py
  
  
  # Command line
-@@ -487,7 +517,8 @@
+@@ -487,7 +524,8 @@
      source = result.source
      print(f"job {result.index}  tag {job.tag:#05x}  CTU {result.ctu} in half {job.src_half}"
            f"  block ({job.block_x}, {job.block_y})  last {job.last}", file=out)
@@ -291,10 +435,35 @@ diff -ruN a/model/spce_model.py b/model/spce_model.py
      print(f"sum_s {source.sum_s}  sum_ss {source.sum_ss}  weights {list(source.weights)}", file=out)
      print(f"k_sse {regs.k_sse}  k_ssim {regs.k_ssim}  c1 {regs.c1}  c2 {regs.c2}", file=out)
      print(file=out)
+@@ -517,13 +555,15 @@
+     trace.add_argument("case_dir")
+     trace.add_argument("--job", type=int, required=True)
+     trace.add_argument("--alt", action="store_true", help="use regs_alt.hex")
++    trace.add_argument("--height-alt", action="store_true", help="use height_alt.hex")
+     check = commands.add_parser("check", help="score a case and compare with its expected results")
+     check.add_argument("case_dir")
+     check.add_argument("--alt", action="store_true", help="use regs_alt.hex and res_alt.hex")
++    check.add_argument("--height-alt", action="store_true", help="use height_alt.hex and res_height_alt.hex")
+     args = parser.parse_args(argv)
+ 
+     try:
+-        case = load_case(args.case_dir, args.alt)
++        case = load_case(args.case_dir, args.alt, args.height_alt)
+         if args.command == "trace":
+             if not 0 <= args.job < len(case.jobs):
+                 raise ModelError(f"job {args.job} is not in {args.case_dir} ({len(case.jobs)} jobs)")
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 21:25:26.492471559 +0000
-+++ b/model/test_model.py	2026-12-25 21:31:57.258791603 +0000
-@@ -211,5 +211,69 @@
+--- a/model/test_model.py	2026-12-26 21:20:46.231552882 +0000
++++ b/model/test_model.py	2026-12-26 21:20:46.249915661 +0000
+@@ -2,6 +2,7 @@
+ 
+ import random
+ import sys
++import tempfile
+ import unittest
+ from pathlib import Path
+ 
+@@ -211,5 +212,91 @@
              model.assign_ctus(jobs[:4], 4)
  
  
@@ -360,6 +529,28 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        self.assertEqual(clamped[1].word(), base[1])
 +        with self.assertRaises(model.ModelError):
 +            model.run_stream(src, ref, jobs, lambdas, regs, heights=[1080])
++
++    def test_second_height_files(self):
++        rng = random.Random(11)
++        src = model.pack_ctu([[rng.randrange(1024) for _ in range(64)] for _ in range(64)])
++        ref = model.pack_window(random_window(rng))
++        job = model.Job(3, 0, 0, 2, 1, 1, 0, 1, 1072).word()
++        with tempfile.TemporaryDirectory() as folder:
++            path = Path(folder)
++            files = {"counts.hex": ([len(src), len(ref), 1, 1], 8), "lambda.hex": ([160] * 64, 6),
++                     "regs.hex": (model.Registers().words(), 8), "src.hex": (src, 32), "ref.hex": (ref, 64),
++                     "job.hex": ([job], 16), "res.hex": ([1], 24), "height.hex": ([1080], 4),
++                     "height_alt.hex": ([1081], 4), "res_height_alt.hex": ([2], 24)}
++            for name, (values, digits) in files.items():
++                model.write_hex(path / name, values, digits)
++            first = model.load_case(path)
++            second = model.load_case(path, other_height=True)
++            self.assertEqual((first.heights, first.expected), ([1080], [1]))
++            self.assertEqual((second.heights, second.expected), ([1081], [2]))
++            self.assertEqual(model.run_case(second)[0].rows, 9)
++            (path / "height_alt.hex").unlink()
++            with self.assertRaises(model.ModelError):
++                model.load_case(path, other_height=True)
 +
 +
  if __name__ == "__main__":
