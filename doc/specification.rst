@@ -430,7 +430,7 @@ at step 1 and selects row 0 in place of row 1. The bank address path is unchange
 counters' own inputs. At a round start the counters load their start values whatever the head holds, so the head may
 turn in that cycle.
 
-The change is 180 cells, within the 200 that the requirements allow: 175 in the ECO stage and 5 buffers of its repair,
+The change is 181 cells, within the 200 that the requirements allow: 176 in the ECO stage and 5 buffers of its repair,
 and eight cells of the read data path are replaced by wider ones under their own names. Its 47 new registers sit on
 existing clock leaves and in existing scan chains. Macros, the clock tree and the power grid are unchanged. The ECO's
 run record gives the bill, the timing before and after and the equivalence proof.

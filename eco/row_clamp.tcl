@@ -282,12 +282,14 @@ foreach i {0 1 2 3} {
 }
 
 # Ring of last valid rows, turned at every round start
-# The head takes the count at a round start with a transfer and the next entry at any other round start.
+# The head takes the count in the cycle of a transfer, which is a round start, and the next entry at any other round
+# start.
 set start_n [q_n u_job_ctrl.rnd_start]
 set start [inverse $start_n start ring]
 set accept_n [q_n u_job_ctrl.accept_q]
 set accept [inverse $accept_n accept ring]
 cell eco_turn NOR2x1 ring A $start_n B $accept Y turn
+cell eco_keep NOR2x1 ring A $start B $accept Y keep
 for {set i 0} {$i < 4} {incr i} {
   cell [flop_name "u_job_ctrl.ring_head\[$i\]\$_DFFE_PP_"] SDFHx1 ring D ring_d0$i QN ring_n0$i
 }
@@ -300,7 +302,7 @@ for {set k 0} {$k < 4} {incr k} {
   set next [expr {($k + 1) % 4}]
   for {set i 0} {$i < 4} {incr i} {
     if {$k == 0} {
-      cell eco_ring_next$k$i AOI222xp33 ring A1 $accept A2 last_n$i B1 turn B2 ring_n$next$i C1 $start_n C2 ring_n$k$i \
+      cell eco_ring_next$k$i AOI222xp33 ring A1 $accept A2 last_n$i B1 turn B2 ring_n$next$i C1 keep C2 ring_n$k$i \
         Y ring_d$k$i
     } else {
       cell eco_ring_next$k$i AOI22x1 ring A1 $start A2 ring_n$next$i B1 $start_n B2 ring_n$k$i Y ring_d$k$i

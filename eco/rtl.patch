@@ -58,7 +58,7 @@ diff -ruN base/rtl/spce.sv src/rtl/spce.sv
  endmodule
 diff -ruN base/rtl/spce_job_ctrl.sv src/rtl/spce_job_ctrl.sv
 --- base/rtl/spce_job_ctrl.sv	2026-12-26 21:00:38.470796342 +0000
-+++ src/rtl/spce_job_ctrl.sv	2026-12-26 21:27:51.010618118 +0000
++++ src/rtl/spce_job_ctrl.sv	2026-12-26 21:36:15.019161106 +0000
 @@ -16,6 +16,8 @@
  
    // Register file
@@ -141,7 +141,7 @@ diff -ruN base/rtl/spce_job_ctrl.sv src/rtl/spce_job_ctrl.sv
    // Ready is low throughout the core reset, also in the cycle before the registers clear
    assign job_ready = accept_q & ~rst;
  
-@@ -250,6 +288,35 @@
+@@ -250,6 +288,42 @@
      end
    end
  
@@ -159,8 +159,15 @@ diff -ruN base/rtl/spce_job_ctrl.sv src/rtl/spce_job_ctrl.sv
 +  end
 +
 +  always_ff @(posedge clk) begin
++    if (accept_q) begin
++      ring_head <= last_row;
++    end else if (rnd_start) begin
++      ring_head <= ring_tail[0];
++    end
++  end
++
++  always_ff @(posedge clk) begin
 +    if (rnd_start) begin
-+      ring_head <= accept_q ? last_row : ring_tail[0];
 +      ring_tail[0] <= ring_tail[1];
 +      ring_tail[1] <= ring_tail[2];
 +      ring_tail[2] <= ring_head;
