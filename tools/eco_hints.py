@@ -11,7 +11,8 @@ the base's instance names for the registers that the base has. eqcheck believes 
 can only leave the proof open.
 
 Usage: eco_hints.py BASE_STAGES REVISION_STAGES OUT_DIR KEEP_UNITS
-  KEEP_UNITS: comma-separated first name parts of registers (such as u_cost) whose cones stay as the base built them.
+  KEEP_UNITS: comma-separated first name parts of registers and macros (such as u_cost) whose cones stay as the base
+  built them, the units whose RTL the change leaves alone.
 """
 import hashlib
 import os
@@ -414,7 +415,7 @@ def splice(base_path, eco_path, out_path, keep_units):
     sb, se = sinks(base), sinks(eco)
 
     def unit(key):
-        return key[1][0].split(".")[0] if key[0] == "reg" else None
+        return (key[1][0] if key[0] == "reg" else key[1]).split(".")[0] if key[0] in ("reg", "box") else None
 
     take = set()
     for key, bits in se.items():
@@ -422,10 +423,11 @@ def splice(base_path, eco_path, out_path, keep_units):
             take.add(key)
             continue
         if tuple(he.hash(b) for b in bits) != tuple(hb.hash(b) for b in sb[key]):
+            if unit(key) in keep_units:
+                continue
             if key[0] != "reg":
                 raise SystemExit(f"eco_hints: {key} differs and is no register input")
-            if unit(key) not in keep_units:
-                take.add(key)
+            take.add(key)
     registers = sorted({key[1] for key in take}, key=str)
     print(f"eco_hints: {len(take)} inputs of {len(registers)} registers from the revision;",
           Counter(unit(k) for k in take), file=sys.stdout)
@@ -633,6 +635,8 @@ def main():
         raise SystemExit(__doc__)
     base_dir, revision_dir, out_dir, keep = sys.argv[1:]
     keep_units = {unit for unit in keep.split(",") if unit}
+    if not keep_units:
+        raise SystemExit("eco_hints: no unit to keep")
     middles = read_middles(revision_dir)
     if middles != read_middles(base_dir):
         raise SystemExit("eco_hints: the two syntheses name different middle netlists")
