@@ -3,12 +3,7 @@
 # CHECK_CORNER: slow or fast, CHECK_MODE: func or shift, CHECK_OUT: a folder for the reports,
 # CHECK_EDIT: a script applied first, for tests, CHECK_ESTIMATE: 1 to judge a stage without parasitics (a trial tree)
 # on estimated wires.
-source [file join [file dirname [info script]] .. flow config.tcl]
-set_thread_count $thread_count
-
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_setup.tcl]
 set database [setting CHECK_DB [file join $build_dir final $design.odb]]
 set spef_file [setting CHECK_SPEF "[file rootname $database].spef"]
 set corner [setting CHECK_CORNER slow]

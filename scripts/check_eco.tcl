@@ -2,11 +2,7 @@
 # CHECK_DB: the database to read. With CHECK_FACTS_OUT set it is the base, whose macros, M8 and M9 grid, clock tree
 # and registers are written there. Otherwise it is the revision, compared with the facts that CHECK_BASE_FACTS names.
 # CHECK_EDIT: a script applied first, for tests.
-source [file join [file dirname [info script]] .. flow config.tcl]
-
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_setup.tcl]
 set database [setting CHECK_DB [file join $build_dir eco_final $design.odb]]
 set facts_out [setting CHECK_FACTS_OUT ""]
 set base_facts [setting CHECK_BASE_FACTS [file join $build_dir checks_eco base_facts.tcl]]

@@ -3,12 +3,7 @@
 # CHECK_DRC: the router's report (default build/spce/close/drc.rpt), CHECK_PENDING: the open items,
 # CHECK_OUT: a folder for the reports, CHECK_EDIT: a script applied first, for tests, CHECK_SDC: constraints read
 # after the flow's, such as the row-clamping revision's, CHECK_ROOM: 0 where the room for the row clamp is filled.
-source [file join [file dirname [info script]] .. flow config.tcl]
-set_thread_count $thread_count
-
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_setup.tcl]
 set database [setting CHECK_DB [file join $build_dir final $design.odb]]
 set spef_file [setting CHECK_SPEF "[file rootname $database].spef"]
 set drc_report [setting CHECK_DRC [file join $build_dir close drc.rpt]]

@@ -2,12 +2,7 @@
 # CHECK_DB: a stage's .odb, CHECK_SPEF: its parasitics (wires are estimated from the placement without one),
 # CHECK_OUT: the report file, CHECK_CORNER: SS (setup, the default) or FF (hold). The tree's arrivals count once the
 # database has one, and ideal clocks before it.
-source [file join [file dirname [info script]] .. flow config.tcl]
-set_thread_count $thread_count
-
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_setup.tcl]
 set database [setting CHECK_DB [file join $build_dir final $design.odb]]
 set spef_file [setting CHECK_SPEF "[file rootname $database].spef"]
 set out_file [setting CHECK_OUT [file join $build_dir checks paths.rpt]]
