@@ -497,12 +497,12 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 # The revision's layout netlist against its patched RTL
 # The ECO's netlist is the base layout's with the change added cell by cell. The hints that guide the proof are the
 # base synthesis's inner stages with the changed registers' logic taken from the patched RTL's own synthesis, except
-# in the units that the change leaves alone and whose arithmetic the two syntheses build differently (ECO_HINT_KEEP);
-# there the hints keep the base's structure, which the revision's layout inherits. Sign-off's equiv check pairs the
+# in the units whose RTL the patch leaves alone (ECO_HINT_KEEP, read from the patch and the top level); there the hints
+# keep the base's structure, which the revision's layout inherits. Sign-off's equiv check pairs the
 # netlist with its gate-level reference (make eco-reference) register by register.
 EQ_DIR_ECO := $(BUILD)/equivalence_eco
 EQ_NETLIST_ECO := $(EQ_DIR_ECO)/eco_final.v
-ECO_HINT_KEEP := u_lanes,u_cost,u_src_buffer
+ECO_HINT_KEEP = $(shell python3 scripts/unchanged_units.py eco/rtl.patch rtl/spce.sv)
 
 $(EQ_NETLIST_ECO): $(call stage_db,eco_final)
 	@mkdir -p $(EQ_DIR_ECO)
@@ -563,7 +563,7 @@ signoff:
 
 # Layout pictures for the README, with the cells coloured by unit and reduced to 64 colours
 define draw_layout
-	python3 scripts/layout_image.py $(BUILD)/$1/$(DESIGN).def $(BUILD)/$1/layout.png > $(BUILD)/$1/image.log 2>&1 \
+	python3 scripts/layout_image.py $(BUILD)/$1/$(DESIGN).def $(BUILD)/$1/layout.png $3 > $(BUILD)/$1/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$1/image.log; exit 1; }
 	convert $(BUILD)/$1/layout.png -colors 64 doc/images/$2
 endef
@@ -571,8 +571,8 @@ endef
 image: $(call stage_db,final)
 	$(call draw_layout,final,layout.png)
 
-image-eco: $(call stage_db,eco_final)
-	$(call draw_layout,eco_final,layout_eco.png)
+image-eco: $(call stage_db,eco_final) $(call stage_db,final)
+	$(call draw_layout,eco_final,layout_eco.png,$(BUILD)/final/$(DESIGN).def)
 
 # Continuous integration
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,

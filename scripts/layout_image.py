@@ -1,4 +1,4 @@
-# Layout picture with the standard cells coloured by unit (layout_image.py DEF PNG)
+# Layout picture with the standard cells coloured by unit (layout_image.py DEF PNG [BASE_DEF])
 import os
 import re
 import sys
@@ -8,6 +8,7 @@ import klayout.lay as lay
 import numpy
 
 def_path, png_path = sys.argv[1], sys.argv[2]
+base_path = sys.argv[3] if len(sys.argv) > 3 else None
 width_px = 800
 
 # Cell sizes from the kit
@@ -60,9 +61,24 @@ with open(def_path) as design:
 if not components:
     sys.exit(f"{def_path}: no placed components")
 
+# Cells that the revision added, by name against the base's layout, so that the picture counts them as sign-off does
+base_names = set()
+if base_path:
+    with open(base_path) as base:
+        for line in base:
+            if line.startswith("COMPONENTS"):
+                break
+        for line in base:
+            if line.startswith("END COMPONENTS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                base_names.add(words[1].replace("\\", ""))
+    if not base_names:
+        sys.exit(f"{base_path}: no components")
+
 # Units and their colours
-# The flat netlist keeps a module name only in register and macro names. The revision's cells match first.
-revision_pattern = re.compile(r"eco_|u_regs\.height_q|u_job_ctrl\.store_last_row|u_window_addr\.stopped")
+# The flat netlist keeps a module name only in register and macro names.
 units = [
     ("lanes", "#2f6fd0", r"u_lanes\.g_lane\["),
     ("filter banks", "#2e9e44", r"u_lanes\.g_bank\["),
@@ -94,11 +110,14 @@ def box_of(cell, x, y, orient):
 macros = []
 named = []
 unnamed = []
+revision = []
 for name, cell, x, y, orient in components:
     if cell.startswith("fakeram"):
         macros.append((name, box_of(cell, x, y, orient)))
     elif re.match(r"(FILLER|DECAP|TAPCELL)", cell):
         continue
+    elif base_names and name not in base_names:
+        revision.append(box_of(cell, x, y, orient))
     elif name.startswith("u_"):
         named.append((name, box_of(cell, x, y, orient)))
     else:
@@ -125,13 +144,11 @@ outline_layer = layout.layer(4, 0)
 text_layer = layout.layer(5, 0)
 region_layer = layout.layer(6, 0)
 
-revision_count = 0
 for (name, box), unit in list(zip(named, seed_units)) + list(zip(unnamed, cell_units)):
-    if revision_pattern.match(name):
-        top.shapes(revision_layer).insert(box)
-        revision_count += 1
-    else:
-        top.shapes(unit_layers[unit]).insert(box)
+    top.shapes(unit_layers[unit]).insert(box)
+for box in revision:
+    top.shapes(revision_layer).insert(box)
+revision_count = len(revision)
 for region in regions:
     top.shapes(region_layer).insert(region)
 top.shapes(outline_layer).insert(die)
@@ -165,7 +182,7 @@ legend = [(unit[0], layer) for unit, layer, count in zip(units, unit_layers, uni
 legend.append(("SRAM macro", macro_layer))
 legend.append(("placement region", region_layer))
 if revision_count:
-    legend.append((f"row-clamping revision, {revision_count} cells", revision_layer))
+    legend.append((f"row-clamping revision, {revision_count} cells added", revision_layer))
 columns = 4
 column_width = die.width() / columns
 row_height = 6 * um
