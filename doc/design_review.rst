@@ -284,3 +284,72 @@ The findings:
      - ``make gate-sim`` and ``make gate-sim-eco``: the 12 runs of each revision's bench on its RTL and final netlist
        (24 of 24 pass on run H and its revision), failing on a netlist whose cost-unit gate is held open; sign-off's
        bench and gatesim on both revisions; the run record "Clock gate checks"
+
+Release 1.2
+-----------
+
+Release 1.1 was reviewed as a revision that chip integration and the customer's software are to accept, with the
+plan for release 1.2 worked through in ordinary traffic, at resets and writes in flight, and against the ECO's bill
+and the clock period. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - With ``HEIGHT`` writable at any time, a write just before a transfer changes ``height_q`` one edge before the
+       store samples the count through a 12-stage ripple, which as a multicycle path stores an unsettled value and in
+       one cycle misses by about 1.2 ns.
+     - ``HEIGHT`` takes a write two cycles after the core performs it, from a strobe pair of registers beside
+       ``hold_valid``, and job control holds no job in those two cycles, so no job is transferred while the new value
+       reaches the count. An assertion in job control checks that ``HEIGHT`` and the window row held still over the two
+       edges before every transfer.
+     - sign-off's timing with the one exception of ``eco/row_clamp.sdc`` (three cycles from the row and ``HEIGHT``
+       registers into the ring's head, +383.7 ps at SS on the flow's extraction); the ``clamp_sweep`` run, which moves
+       the write across job transfers one ``clk`` cycle at a time; ``make clamp-mutants``, whose copy without the hold
+       fails
+   * - M2
+     - high
+     - A register on the window row holds it one cycle after ``job_valid`` rises at the earliest, which leaves two
+       cycles (1,340 ps) for a count that needs about 1.7 ns.
+     - A job is held only once it has been at the port for a cycle with none held (``job_seen``), so it is transferred
+       at the earliest in its fourth cycle at the port and the row register has held it for three cycles when the
+       count is stored. The interface document states the change; sustained traffic keeps 32.08 cycles a job, and
+       pass 1 still resolves within 64 cycles of the transfer.
+     - the first job of ``clamp_sweep``, presented to an idle block, must be transferred in its fourth cycle and is
+       checked under a clamping height; ``FIGURE cycles_per_job`` 32.08; the selector's 64-cycle assertion in every run
+   * - M3
+     - high
+     - No base register holds ``job_data[63:50]``, so release 1.1's structure with 14 row registers comes to 207 cells
+       before any buffer.
+     - The bill was counted by the ECO stage on run H for each candidate before the patch was settled. Room came from a
+       ring of four entries that turns at every round start in place of the slot store with its decode and read
+       multiplexer (−18), from taking ``HEIGHT`` into the read data's last AND-OR cells (−8) and from scan links on
+       the new registers' own clock leaves (no hold buffer, −7). The row registers stand beside the count, behind the
+       port buffers, since at the pins each would need a hold buffer.
+     - the bill in the run record "Row-clamping ECO": 181 (176 in the stage, 5 slew buffers); sign-off's ``goals`` and
+       ``frozen`` on ``spce_eco`` with the 47 new registers in its list of changed instances
+   * - M4
+     - medium
+     - When ``rst_n`` falls just before the APB side completes an access, the access completes without
+       ``apb_pslverr`` while the reset clears the register, against the interface document's reset table.
+     - The interface document states the window for every register that ``rst_n`` clears: ``rst_n`` falling within
+       about four core periods before the ``pclk`` edge that completes the access. The base RTL stays as it is.
+     - the ``reset_height`` run: each reset alone and both together, at their minimum lengths, starting in every
+       ``clk`` cycle across writes of ``HEIGHT`` and ``C1``, failing unless ``rst_n`` clears a completed write both with
+       and without ``apb_pslverr``, and a write or read in the first cycle after each reset
+   * - M5
+     - medium
+     - A job transferred between a write's setup phase and ``apb_pready`` may use either height, so a bench that
+       expects one fails at random, and one that skips those jobs never sees a count mixed from two heights.
+     - The model scores each job under both heights, the bench accepts exactly one of the two results between the
+       setup phase and ``apb_pready`` and only the old or the new outside it, and the generator keeps only jobs whose
+       result under every mixed count differs from both.
+     - the ``clamp_sweep`` run (4095 and 4096, which differ in all 13 bits); ``make clamp-mutants``, whose copy that
+       loads bits 12 to 7 a cycle early fails on results that match neither height

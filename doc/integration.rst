@@ -32,7 +32,8 @@ they run after that layout's whole sign-off run, and they stop on a parasitics f
      - parasitics of the final layout as the layout flow extracted them (the models and reports use sign-off's)
    * - ``spce_func.sdc``, ``spce_shift.sdc``
      - constraints of each mode as sign-off reads them, with the port drivers and with the port budgets counted from
-       the register nearest the mean clock arrival; the revision's include its two multicycle paths
+       the register nearest the mean clock arrival; the revision's include its multicycle path, which starts and ends
+       at registers inside the block
    * - ``timing_MODE_CORNER_setup.rpt``, ``timing_MODE_CORNER_hold.rpt``
      - the five worst setup and hold paths of each group, for ``func`` and ``shift`` at SS and FF
    * - ``timing_func_SS_ports.rpt``, ``timing_func_FF_ports.rpt``
@@ -219,15 +220,17 @@ compared with sign-off's own. Sign-off lists each end with its worst start only,
 worse start is missing from its list (45 inputs at SS, mostly APB setup), and the session that wrote the model gives
 that input's slack. The layout tool's timer in that session is never more than 0.2 ps better off than sign-off on the
 same extraction, though on some cells it is a few ps slower. A model more than 10 ps optimistic on any port fails. On
-run H every port of both revisions is within 1.3 ps on the optimistic side (run G: 2.0 ps):
+run H every port of both revisions is within 1.3 ps on the optimistic side (run G: 2.0 ps). The revision's rows of the
+job port are release 1.2's layout; its other rows are release 1.1's, and release 1.2's comparison found none of its
+2,436 arcs over the bar and none more than 1.3 ps optimistic:
 
 .. csv-table:: Models against sign-off, run H (ps; model's slack less sign-off's, positive if optimistic)
    :header: "interface", "corner", "revision", "ports", "worst port", "model", "sign-off", "difference", "least"
 
    "job in", "SS", "base", 52, "``job_valid`` setup", 164.2, 163.7, 0.5, "−0.7 (``job_data[42]`` hold)"
-   "job in", "SS", "row clamping", 66, "``job_valid`` setup", 164.1, 163.6, 0.5, "−1361.6 (``job_data[50]`` setup)"
+   "job in", "SS", "row clamping", 66, "``job_data[52]`` setup", 182.5, 181.9, 0.5, "−0.7 (``job_data[42]`` hold)"
    "job in", "FF", "base", 52, "``job_data[47]`` setup", 259.5, 259.2, 0.3, "−0.2 (``job_data[11]`` hold)"
-   "job in", "FF", "row clamping", 66, "``job_data[47]`` setup", 259.4, 259.2, 0.3, "−1360.0 (``job_data[50]`` setup)"
+   "job in", "FF", "row clamping", 66, "``job_data[51]`` setup", 272, 233.1, 232.8, "−0.2 (``job_data[10]`` hold)"
    "reference fill", "SS", "base", 258, "``ref_data[172]`` hold", 84.9, 84.4, 0.5, "−0.2 (``ref_ready`` setup)"
    "reference fill", "SS", "row clamping", 258, "``ref_data[176]`` hold", 84.6, 84.1, 0.5, "−0.2 (``ref_ready`` setup)"
    "reference fill", "FF", "base", 258, "``ref_data[183]`` hold", 28.7, 28.4, 0.3, "−0.2 (``ref_ready`` setup)"
@@ -255,10 +258,9 @@ What remains is listed here with its cause:
 - Some inputs are a few ps pessimistic (``src_valid`` 4.8 ps and ``res_ready`` 10.7 ps in setup at SS), where the
   layout tool's timer, which writes the model, takes a cell's arc slower than sign-off does (on run G an AO331x1 on
   ``res_ready``'s path to the result queue took 46.0 ps against 42.2).
-- In the row-clamping revision, ``job_data[63:50]`` are timed in one cycle, 1,360 ps pessimistic at both corners. The
-  model writer leaves out path exceptions that name their ends, so the revision's three-cycle paths from those ports
-  to the last-row store are missing. A chip that reads the revision's model must give those pins the same paths
-  (``set_multicycle_path 3 -setup`` and ``set_multicycle_path 2 -hold`` through the block's ``job_data[63:50]``).
+- The row-clamping revision's one multicycle path starts and ends at registers inside the block, and no exception
+  touches a port, so the chip's timing needs none for either revision. Its ``job_data[63:50]`` go into registers with
+  the budget of every job input and lie within 0.5 ps of sign-off (release 1.2).
 
 Scan
 ----
@@ -277,8 +279,9 @@ asserted. ``make scan-sim`` and ``make scan-sim-eco`` trace and shift every chai
      - 1,514 or 1,515 on ``clk``, 76 on ``pclk``
      - 4, 9 and 14
    * - row clamping
-     - as the base, except chains 7, 8 and 11 (1,530, 1,515 and 1,527)
-     - 4, 8, 9, 11 and 14
+     - as the base, except chains 2, 3, 5, 6, 7, 8, 12 and 13 (1,519, 1,515, 1,515, 1,520, 1,517, 1,518, 1,527 and
+       1,528)
+     - 2, 3, 4, 5, 7, 9, 12 and 14
 
 Power
 -----
@@ -293,16 +296,18 @@ Revisions
 ---------
 
 The row-clamping revision adds the ``HEIGHT`` register and the clamp of the interface document (section Row clamping)
-and is otherwise the base. Its layout is run H's with 193 cells added and none moved (sign-off's ``frozen`` and
+and is otherwise the base. Its layout is run H's with 181 cells added and none moved (sign-off's ``frozen`` and
 ``goals`` figures). The outline, pins, macros, power grid and clock tree are the base's, so the LEF, the pin
 positions and the clock figures above hold for both, and a chip that has placed the base takes the revision unchanged.
 What differs for the chip:
 
-- ``job_data[63:50]`` is read. Its paths into the block have three cycles, because the block takes the row two cycles
-  after ``job_valid`` rises at the earliest. The revision's constraints say so, and its timing models time them in one
-  cycle (section Timing model).
-- ``HEIGHT`` at 0x020 reads and writes in the revision and gives an error in the base.
-- Chains 7, 8 and 11 are 16, 1 and 13 registers longer, and chains 8 and 11 gain an inversion.
+- ``job_data[63:50]`` is read, into registers, with the same budget as the other job inputs and no path exception.
+- A job is transferred at the earliest in its fourth cycle at the port (the base: its third), and none in the third
+  and fourth cycles after the core performs a write to ``HEIGHT``. ``job_ready`` stays a one-cycle pulse, and a
+  sustained workload runs at the base's cycles a job (interface document, sections Job acceptance and Row clamping).
+- ``HEIGHT`` at 0x020 reads and writes in the revision, at any time, and gives an error in the base.
+- Chains 2, 3, 5, 6, 7, 8, 12 and 13 are 5, 1, 1, 6, 3, 4, 13 and 14 registers longer, and chains 2, 3, 5, 7 and 12
+  gain an inversion.
 
 Pins and channels
 -----------------

@@ -91,9 +91,11 @@ unchecked. The table lists the records in the order in which they were made.
      - SIGNOFF PASS with the die-area goal; func setup +20.2 ps at SS, hold +7.7 ps at FF, IR drop 1.78%
    * - ``eco_row_clamp.rst``
      - ECO
-     - the row-clamping revision on run G, and again on run H
+     - the row-clamping revision on run G, again on run H, and for release 1.2 on run H
      - run G: 197 cells added (182 and 15 of the repair) and 13 moved after three designs, SIGNOFF PASS; run H: the
-       first count of 213 stopped the stage, 193 after the fixes, none moved, SIGNOFF PASS, setup +7.6 ps at SS, hold +9.9 ps at FF
+       first count of 213 stopped the stage, 193 after the fixes, none moved, SIGNOFF PASS, setup +7.6 ps at SS, hold +9.9 ps at FF;
+       release 1.2: no exception at a port, ``HEIGHT`` writable at any time, 181 cells added and 8 moved, EQUIVALENT,
+       SIGNOFF PASS, setup +13.6 ps at SS, hold +9.9 ps at FF
    * - ``mutants_seed7.rst``
      - sign-off
      - a second draw (seed 7) of mutants and DRC windows

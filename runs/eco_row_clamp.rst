@@ -3,11 +3,231 @@ Row-clamping ECO
 
 The row-clamping revision is made on the signed-off base by ``eco/row_clamp.tcl`` in the ECO stage, then repaired in
 ``eco_repair`` and written out in ``eco_final``. The RTL change is ``eco/rtl.patch``. It was first made on run G for
-release 1.0, and made again on run H for release 1.1 by the same patch and stages. This record gives run H's bill and
-timing first, then the bill of run G, the three designs that led to it, and the equivalence proofs.
+release 1.0, and made again on run H for release 1.1 by the same patch and stages. Release 1.2 changes the patch and the
+edit on the same run H. This record gives release 1.2 first, then release 1.1 on run H, the bill of run G, the three
+designs that led to it, and the equivalence proofs.
 
-On run H
---------
+Release 1.2 on run H
+--------------------
+
+Release 1.1 formed the valid-row count from ``job_data[63:50]`` in the cycle of the transfer, with a three-cycle path
+from the ports, and needed ``HEIGHT`` written while no job waited. Release 1.2 forms it from registers inside the block
+and lets ``HEIGHT`` be written at any time (interface document, section Row clamping). Three things are new in the
+RTL: the window row is registered in every cycle, a job is held only once it has been at the port for a cycle
+(``job_seen``, so its row has stood three cycles when the count is stored), and ``HEIGHT`` takes a write two cycles
+late while job control holds no job (``height_quiet``, ``height_strobe``). The one path exception left is the three
+cycles from the row and ``HEIGHT`` registers into the head of the ring, and an assertion in job control checks its
+condition in every bench run.
+
+The bill was counted by running the ECO stage on run H's routed database for each candidate, before the patch was
+settled. Release 1.1's structure with 14 row registers added comes to 207 before any buffer (review finding M3), so
+room had to be found:
+
+.. list-table:: Candidates on run H
+   :header-rows: 1
+
+   * - candidate
+     - cells
+     - what limited it
+   * - row registers at the job pins (SDFHx4), count beside the register file, a ring in place of the slot store,
+       ``HEIGHT`` strobed one cycle late with the hold of acceptance decoded from the write
+     - 168 in the stage
+     - each row register missed hold by up to 57 ps at SS (the port's minimum input delay is zero, the clock leaves
+       reach their registers from 255 to 288 ps and the port budgets count from 240 ps), so each needed a hold buffer;
+       the hold from the write's decode to ``hold_valid`` missed setup by 92.2 ps over 216 um
+   * - BUFx6f port buffers at the pins and the row registers beside the count, ``HEIGHT`` strobed two cycles late
+       from registers beside the register file
+     - 183
+     - the strobe's path to ``hold_valid``, −29.4 ps
+   * - the strobe's registers beside ``hold_valid``
+     - 183 and 5 of the repair
+     - the read data paths of the register file, +2.9 ps after the repair
+   * - ``HEIGHT`` read back through the read data's last AND-OR cells, widened
+     - 175 and 5
+     - the head of the ring took the count whenever ``accept_q`` was high, also in states where ``rnd_start`` was
+       low, which no run reaches; the equivalence tool left the proof open
+   * - the head takes the count on ``accept_q`` alone, in the RTL and in the edit
+     - 176 and 5 = 181
+     -
+
+Against release 1.1's 193, the room came from these groups:
+
+.. list-table:: Bill on run H, release 1.1 and 1.2
+   :header-rows: 1
+
+   * - group
+     - 1.1
+     - 1.2
+     - why
+   * - ``HEIGHT``, its decode, read-back and error
+     - 60
+     - 51
+     - eight of the 13 read data registers end in an AO21 or AO32 of the base, which becomes an AO221 or AO322 under its
+       own name and takes ``HEIGHT``; the write decode is one OR3
+   * - strobe pair, its inverter and the hold of acceptance (M1)
+     -
+     - 4
+     -
+   * - ``job_seen`` and the gate of ``hold_valid`` (M2)
+     -
+     - 4
+     -
+   * - window row registers (M3)
+     -
+     - 14
+     -
+   * - subtraction and limit to 0..15
+     - 37
+     - 36
+     - the registers give the inverted row, so bit 13 needs no inverter
+   * - port buffers of ``job_data[63:50]``, BUFx6f
+     - 14
+     - 14
+     -
+   * - slot decode and slot store
+     - 44
+     -
+     - a slot's two rounds are four round starts apart, so a ring of four entries that turns at every round start
+       needs no decode and no read multiplexer
+   * - ring: 16 registers, 16 update cells and two of control
+     -
+     - 34
+     -
+   * - last-row multiplexer, stop logic, counter holds, row select
+     - 27
+     - 19
+     - the multiplexer is gone
+   * - repair: hold buffers
+     - 7
+     -
+     - each new register joins its chain behind a register on its own clock leaf
+   * - repair: slew buffers
+     - 4
+     - 5
+     - the four count bits (185 um to the ring) and the strobe (13 loads, 250 um)
+   * - total
+     - 193
+     - 181
+     -
+
+Seven inverters of the base were taken for inverted register outputs, and eight cells of the read data path changed
+their master under their own names. The repair resized 5 drivers for slew and 20 cells for setup, 14 of them by
+threshold voltage alone, to keep 10 ps of setup on the flow's extraction, because the read data paths came out at
++1.6 ps without that margin.
+
+.. list-table:: Paths on the final database (own script, functional mode, the flow's extraction)
+   :header-rows: 1
+
+   * - path
+     - run H
+     - release 1.1
+     - release 1.2
+   * - bank address, setup at SS
+     - +130.4 ps
+     - +116.5 ps
+     - +116.4 ps
+   * - bank address, hold at FF
+     - +49.6 ps
+     - +57.9 ps
+     - +58.2 ps
+   * - count into the ring's head, three cycles, setup at SS
+     -
+     - port path
+     - +383.7 ps from the row registers, +388.0 ps from ``HEIGHT``
+   * - ``job_data[63:50]`` into the row registers, setup at SS
+     -
+     -
+     - +148.4 ps
+   * - strobe pair into ``hold_valid``, setup at SS
+     -
+     -
+     - +291.7 ps
+   * - strobe into ``HEIGHT``, setup at SS
+     -
+     -
+     - +207.1 ps
+   * - read data registers, setup at SS
+     -
+     -
+     - +12.6 ps
+
+The revision's final netlist is proved equal to the patched RTL by ``make equivalence-eco`` (EQUIVALENT, 101 s at 8
+threads). The hints keep the cones of every unit whose RTL the patch leaves alone as the base synthesis built them
+(``ECO_HINT_KEEP``, now read from ``eco/rtl.patch`` and the top level: ``u_apb``, ``u_apb_reset``, ``u_core_reset``,
+``u_cost``, ``u_lanes``, ``u_ref_buffer``, ``u_select`` and ``u_src_buffer``), macro inputs among them, since the
+patched RTL's synthesis rebuilt the source buffer's SRAM enables differently. The first layout's proof was
+inconclusive after 14 minutes: its ring head took the count whenever ``accept_q`` was high, also with ``rnd_start``
+low, where the RTL held the head, and no run reaches such a state. The RTL and the edit now load the head on
+``accept_q`` alone, at the cost of one NOR2.
+
+The own checks on the final database pass and fail on their bad cases: ``make check-eco`` (23 macros, the M8 and M9
+grid and the clock tree as in the base, 47 new registers on base leaves and in chains), ``make check-layout-eco``,
+``make check-clock-eco`` (SS 254.9 to 287.8 ps, skew 32.9 ps; FF 167.1 to 194.6 ps, skew 27.5 ps), ``make
+scan-sim-eco`` (chains 2, 3, 5, 6, 7, 8, 12 and 13 grow by 5, 1, 1, 6, 3, 4, 13 and 14 registers, all 16 shift),
+``make reset-sim-eco``, ``make gate-sim-eco`` (24 of 24 runs) and ``make clamp-mutants``.
+
+The revision's whole sign-off run (``signoff run signoff/spce_eco.toml -j 8 --record``, commit ``84a5313``, sign-off
+1.6d, 4,340 s):
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 676 s
+    PASS  frozen       6 of 6 items passed, 752 s
+            note: clock_tree: frozen.except allows 47 changes
+    PASS  electrical   13 of 13 items passed, 1095 s
+    PASS  slack        36 of 36 items passed, 1105 s
+    PASS  mutants      2 of 2 items passed, 3549 s
+    PASS  rtl          7 of 7 items passed, 4326 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS spce_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off of the revision, release 1.1 and 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup, func, SS / TT / FF
+     - +7.6 / +107.4 / +155.1 ps
+     - +13.6 / +111.7 / +157.9 ps
+   * - setup, shift, SS / TT / FF
+     - +334.0 / +455.5 / +522.1 ps
+     - +333.8 / +455.3 / +522.0 ps
+   * - hold, both modes, SS / TT / FF
+     - +25.7 / +15.5 / +9.9 ps
+     - +25.7 / +15.5 / +9.9 ps
+   * - static IR drop, VDD and VSS
+     - 1.37% and 1.66%
+     - 1.37% and 1.66%
+   * - clock skew, port-register skew, clock slew
+     - 26.7, 18.4 and 43.4 ps
+     - 26.7, 18.3 and 44.7 ps
+   * - worst data slew (limit 320 ps)
+     -
+     - 319.1 ps at ``eco_height_next3/B1``, the strobe's wire to ``HEIGHT``'s update cells
+   * - cells added, moved, resized
+     - 193, 0
+     - 181, 8, 26
+   * - mutants, seed 0
+     - 30 of 30, 18 of 20
+     - 30 of 30, 19 of 20 (survivor 111, a busy counter's clock gate)
+   * - coverage, lines and branches
+     - 100% and 99.8%
+     - 100% and 99.8%
+   * - path exceptions, multicycle paths
+     - 18, 8
+     - 16, 5
+
+The worst data slew passes by 0.9 ps. It is the strobe's net after its slew buffer, and it is left as it is in this
+release.
+
+``make check-views-eco`` on the sign-off run's extraction: 0 of 2,436 arcs more than 10 ps optimistic. The 14 inputs
+``job_data[63:50]`` now have the budget of every job input and lie within 0.5 ps of sign-off (release 1.1: 1,360 ps
+pessimistic); the worst arc of the job port is ``job_data[52]`` setup at SS, 0.5 ps optimistic.
+
+
+Release 1.1 on run H
+--------------------
 
 Run H moved the register file to the south-east, beside the east band, and the units around the room for the change
 stayed where they were. Before the stage ran, the bank address path and the bill were read again on run H's routed

@@ -110,3 +110,21 @@ minutes):
 Run G's own draw (seed 0, the same as run F's) also covered 108 of the 540 windows, with 99,313 markers in 14 stock
 rules (the revision's: 99,631), so the two draws differ; together they cover at most 216 windows, 40% of the die. Which windows the two draws
 share was not read out.
+
+The revision of release 1.2
+---------------------------
+
+The same draw on release 1.2's revision (``signoff run signoff/spce_eco.toml -j 4 --only mutants --seed 7 --out
+build/signoff/spce_eco.mutants7``, the revision's RTL and 12 bench runs of commit ``84a5313``):
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 883 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The survivors are the base's six, renumbered: 3 (the cost unit's gate enable stuck at 1), 7 (the integer lane's busy
+count reset to 8), 13 (bank 0's gate test enable inverted), 26 and 27 (lane 2's tables) and 101 (the APB capture
+condition stuck at 1). None is in the logic of the change. Copies of the revision's RTL with 3, 7 and 13 each fail the
+revision's ``workload`` run with ``GATE_WATCH`` ("1 ran out of turn", BENCH FAIL). The whole runs keep seed 0, as
+above.
+

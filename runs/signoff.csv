@@ -16,19 +16,19 @@ spce,synth_cells,116911
 spce,timed_endpoints,95256
 spce,wire_length_um,886025
 spce_eco,bench_cycles_per_job,32.08
-spce_eco,bench_traffic_end_ns,15335.7
-spce_eco,bench_traffic_start_ns,4166.7
-spce_eco,cell_area_um2,20882.7
+spce_eco,bench_traffic_end_ns,15336.4
+spce_eco,bench_traffic_start_ns,4167.4
+spce_eco,cell_area_um2,20886.9
 spce_eco,core_area_um2,49541
 spce_eco,die_area_um2,51510.3
-spce_eco,excepted_endpoints,340
-spce_eco,exceptions,18
-spce_eco,hold_slack_ns,0.009874
+spce_eco,excepted_endpoints,300
+spce_eco,exceptions,16
+spce_eco,hold_slack_ns,0.009945
 spce_eco,max_delays_ns,0.68
-spce_eco,multicycles,8
+spce_eco,multicycles,5
 spce_eco,period_ns,0.68
-spce_eco,power_mw,225.348
-spce_eco,setup_slack_ns,0.007591
-spce_eco,synth_cells,117093
-spce_eco,timed_endpoints,95376
-spce_eco,wire_length_um,894285
+spce_eco,power_mw,225.42
+spce_eco,setup_slack_ns,0.013613
+spce_eco,synth_cells,117087
+spce_eco,timed_endpoints,95444
+spce_eco,wire_length_um,898599

@@ -15,8 +15,33 @@ reference buffer's registers in their channels, the source CTU and sums macros i
 lanes in the middle, and the cost unit and selector in the east band beside the lambda macro and the result pins. The
 two outlined regions of the floorplan hold their units: the east band, and the window address generator's region under
 the middle of the bank row, whose upper part is the room for the row-clamping change (the floorplan document, section
-Regions). `doc/images/layout_eco.png` shows the revision, with the 182 cells of its ECO stage in red, in that room and
-beside the register file in the south-east.
+Regions). `doc/images/layout_eco.png` shows the revision of release 1.2, with the 181 cells that it adds in red: in
+that room, beside the register file in the south-east, beside `hold_valid` in job control, and at the job pins in the
+south-west.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the row-clamping revision only. The base is release 1.1's, with the same RTL and run H's layout
+bit for bit. In the revision, `HEIGHT` may now be written at any time, and no timing exception starts or ends at a
+port in either revision's constraints.
+
+- The rule is in the interface document (sections Row clamping, Job acceptance and Resets). Every job is scored with
+  one height, whole. A job transferred after `apb_pready` completes the write uses the new height, and one transferred
+  before the write's setup phase the old one. The revision transfers a job at the earliest in its fourth cycle at the
+  port, one cycle later than the base, and sustained traffic keeps its 32.08 cycles a job. The reset table now gives
+  the window in which a core reset lets a write complete without `apb_pslverr` while it clears the register.
+- The window row is registered inside the block, `HEIGHT` takes a write two cycles late while job control holds no
+  job, and the count goes into a ring of four entries. The one multicycle path left runs from registers to registers
+  inside the block, and an assertion checks its condition (`eco/rtl.patch`, `eco/row_clamp.sdc`).
+- The bill was counted on run H for each candidate before the patch was settled. It is 181 cells against 193 in
+  release 1.1, with 47 new registers on base clock leaves and in the chains (`runs/eco_row_clamp.rst`).
+- The bench writes `HEIGHT` at every `clk` offset across job transfers in mid-traffic and accepts exactly one height for
+  a job in the write's window, steps each reset and both together across writes, and presents a job to an idle block.
+  `make clamp-mutants` shows that a count mixed from two heights and a missing hold each fail it.
+- The equivalence hints keep every unit whose RTL the patch leaves alone as the base built it, read from the patch
+  rather than set by hand, the check scripts share one preamble, and the revision's picture counts the cells that
+  sign-off counts.
 
 Release 1.1
 -----------
@@ -47,31 +72,31 @@ Release 1.0 is commit `5f77cb8` (`runs/release_1_0.rst`). To rebuild it, check o
 Targets and results
 -------------------
 
-The figures are those of the two revisions' sign-off runs on release 1.1's layouts: run H for the base (layout commit
-`bac6abc`, `runs/signoff_run_h.rst`) and the ECO of `eco/row_clamp.tcl` on run H for the row-clamping revision
-(`runs/eco_row_clamp.rst`), both recorded in `runs/signoff.csv`; release 1.1's `make signoff` run of commit `28a9eb4`
-gave the same figures (`runs/release_1_1.rst`). Figures are at the slow corner (SS, 0.63 V, 100 C) unless the row says
+The base's figures are those of run H's sign-off run (layout commit `bac6abc`, `runs/signoff_run_h.rst`), which
+release 1.1's `make signoff` run of commit `28a9eb4` gave again (`runs/release_1_1.rst`). The revision's are those of
+release 1.2's ECO of `eco/row_clamp.tcl` on run H, from its whole sign-off run with `--record` at commit `84a5313`
+(`runs/eco_row_clamp.rst`). Both are recorded in `runs/signoff.csv`. Figures are at the slow corner (SS, 0.63 V, 100 C) unless the row says
 otherwise, and every figure that involves the SRAMs is an estimate, because the fakeram macros have typical views only.
 
 | target | limit | base (run H) | row-clamping revision |
 |---|---|---|---|
-| core clock, setup | 680 ps | +10.4 ps func, +334.1 ps shift; TNS 0 | +7.6 ps func, +334.0 ps shift; TNS 0 |
+| core clock, setup | 680 ps | +10.4 ps func, +334.1 ps shift; TNS 0 | +13.6 ps func, +333.8 ps shift; TNS 0 |
 | hold, every corner and mode | 8 ps uncertainty | +9.9 ps at FF, +25.7 ps at SS | +9.9 ps at FF, +25.7 ps at SS |
-| clock insertion delay (`make check-clock`) | 380 ps | 254.9 to 287.7 ps at SS, 167.1 to 194.6 ps at FF | 254.9 to 287.7 ps, 167.1 to 194.6 ps |
-| clock skew (`make check-clock`) | 60 ps | 32.8 ps at SS, 27.5 ps at FF | 32.8 ps, 27.5 ps |
-| skew at the port registers (sign-off) | 34 ps | 18.5 ps | 18.4 ps |
+| clock insertion delay (`make check-clock`) | 380 ps | 254.9 to 287.7 ps at SS, 167.1 to 194.6 ps at FF | 254.9 to 287.8 ps, 167.1 to 194.6 ps |
+| clock skew (`make check-clock`) | 60 ps | 32.8 ps at SS, 27.5 ps at FF | 32.9 ps, 27.5 ps |
+| skew at the port registers (sign-off) | 34 ps | 18.5 ps | 18.3 ps |
 | throughput, `FIGURE cycles_per_job` | 34 or fewer | 32.08 | 32.08 |
-| SLVT share (`make check-layout`) | 25% | 14.6% (19,756 of 135,316 logic cells) | 14.6% (19,762 of 135,509) |
+| SLVT share (`make check-layout`) | 25% | 14.6% (19,756 of 135,316 logic cells) | 14.6% (19,760 of 135,497) |
 | static IR drop, VDD and VSS | 3% per rail | 1.39% and 1.67% | 1.37% and 1.66% |
-| power on the workload | none | 225.8 mW, 151.8 mW of it in the SRAMs | 225.3 mW, 151.8 mW of it in the SRAMs |
-| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, and on another 108 drawn with seed 7) | 0 (the same two draws) |
+| power on the workload | none | 225.8 mW, 151.8 mW of it in the SRAMs | 225.4 mW |
+| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, and on another 108 drawn with seed 7) | 0 (DRC on the 108 windows of seed 0) |
 | outline, die area | about 1.4:1, 62% at the start; die at most 51,520 um2 | 263.628 x 187.92 um core, 1.40:1, 61.5% at the start, 68.4% at the end; die 51,510 um2 | the same outline |
-| size at 8 lanes | about 117,000 cells (corrected plan) | 116,911 synthesized, 135,316 placed | 117,093 in its reference, 135,509 placed |
+| size at 8 lanes | about 117,000 cells (corrected plan) | 116,911 synthesized, 135,316 placed | 117,087 in its reference, 135,497 placed |
 | coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| ECO disturbance | at most 200 cells added, 600 moved | | 193 added (182, and 4 slew and 7 hold buffers of the repair), none moved |
-| placement regions (`make check-layout`) | members inside | east band 17,126 of 17,368 members inside with 242 repeaters on the way in, 57.9% of its rows; window address region 46 of 47 and one repeater, 48.0% | the same, with the change's cells in the room |
-| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
+| ECO disturbance | at most 200 cells added, 600 moved | | 181 added (176, and 5 slew buffers of the repair), 8 moved, 26 resized |
+| placement regions (`make check-layout`) | members inside | east band 17,126 of 17,368 members inside with 242 repeaters on the way in, 57.9% of its rows; window address region 46 of 47 and one repeater, 48.0% | east band the same; window address region 65 of 66 with the change's cells in the room, 4.6% |
+| sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 
 The requirements estimate the block at about 82,000 placed instances. The trial synthesis at 8 lanes gave about
 117,000 cells, and 4 lanes save only 23,500 of them while missing both 8K60 and the 64-cycle bound on pass 1, so the
@@ -120,10 +145,15 @@ What is open
   (`make gate-sim`, `make gate-sim-eco`, `runs/clock_gate_checks.rst`). Seed 7 also leaves three survivors that no
   input shows, so its draw misses the mutant bar by one (25 of 30 against 26); the whole runs keep seed 0
   (`runs/mutants_seed7.rst`).
-- The revision needs `HEIGHT` written while no job waits at the job port, because the count takes the job's row over
-  three cycles (interface document, section Row clamping).
-- In the revision's timing model, `job_data[63:50]` are timed in one cycle, 1,360 ps pessimistic, because the model
-  writer drops the multicycle paths of the row clamp; the integration notes give the chip those paths.
+- Release 1.2's `make signoff` from a clean clone of its release commit has not run yet; until it has, release 1.1
+  (commit `28a9eb4`) is the last release built that way.
+- The revision's sweep of `HEIGHT` writes shows which height whole jobs took, not that the count settles in its three
+  cycles; that rests on timing analysis, and that the hold lasts exactly two cycles on job control's assertion, which
+  sign-off's mutant check leaves out. The idle-block case of review finding M2 runs once, with a window half closed by
+  holding 16 windows. The revision's worst slew is 319.1 ps against the 320 ps limit, on the `HEIGHT` strobe's wire to
+  its 13 update cells.
+- Sign-off's second draw of mutants (seed 7) leaves the same six kinds of survivor in the revision as in the base (25
+  of 30); the three clock-gate survivors fail the revision's gate run (`runs/mutants_seed7.rst`).
 - The block is above the 110,000 synthesized cells up to which the requirements expect a whole sign-off run to fit
   this machine. Run H's fitted.
 
@@ -151,6 +181,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
 | `make views`, `make views-eco` | the hand-off views of each revision |
 | `make check-views`, `make check-views-eco` | each revision's timing models at SS and FF against its last sign-off run, port by port |
+| `make clamp-mutants` | the revision's bench on copies of its RTL with a count mixed from two heights and without the hold on `HEIGHT`, each of which must fail, and on an unchanged copy |
 | `make check-clock-trial`, `make report-paths` | the clock check on the trial tree before routing, and the worst paths into, out of and inside the east band at placement, on the trial tree and routed |
 | `make synth`, `make equivalence`, `make equivalence-eco`, `make lint`, `make image`, `make image-eco` | synthesis, equivalence of each revision's final netlist with its RTL, lint, the layout pictures |
 | `python3 model/gen_cases.py` | the test cases, from the reference model |
