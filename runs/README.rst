@@ -217,3 +217,8 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - 24 gcell edges over the adjusted capacity, all with free tracks; 10 after the repair
      - 0
      - 33,891
+   * - ``release_1_2.rst``
+     - release
+     - ``make signoff`` from a clean clone of commit ``9f667fb``
+     - 24 of 24 steps in 3 h 53 min; SIGNOFF PASS for ``spce`` and ``spce_eco``; the base's final DEF bit for bit
+       run H's, the revision's the one signed off for the release

@@ -43,6 +43,13 @@ port in either revision's constraints.
   rather than set by hand, the check scripts share one preamble, and the revision's picture counts the cells that
   sign-off counts.
 
+Release 1.2 is commit `9f667fb` (`runs/release_1_2.rst`). `make signoff THREADS=8` in a clean clone of that commit,
+with an empty `build/` and `HOME`, rebuilt both revisions from the RTL to GDS and passed all 24 of its steps in
+3 h 53 min (14,004 s): SIGNOFF PASS for the base and for the row-clamping revision, with sign-off's record check holding both to
+`runs/signoff.csv`, and every own check passing and failing on its bad case. The base's final DEF came out bit for bit
+as run H's and the revision's as the one signed off for this release, so the table below holds for the release. Later
+commits add only the release's record and this paragraph.
+
 Release 1.1
 -----------
 
@@ -63,8 +70,8 @@ Release 1.1 is commit `28a9eb4` (`runs/release_1_1.rst`). `make signoff THREADS=
 with an empty `build/` and `HOME`, rebuilt both revisions from the RTL to GDS and passed all 23 of its steps in 3 h 15
 min: SIGNOFF PASS for the base and for the row-clamping revision, with sign-off's record check holding both to
 `runs/signoff.csv`, and every own check passing and failing on its bad case. Both final DEFs came out bit for bit as
-run H's and its revision's, so the table below holds for the release. To rebuild it, run the same command in a clean
-clone of that commit. Later commits add only the release's record and this paragraph.
+run H's and its release 1.1 revision's (the figures of `runs/release_1_1.rst`). To rebuild it, run the same command in a
+clean clone of that commit.
 
 Release 1.0 is commit `5f77cb8` (`runs/release_1_0.rst`). To rebuild it, check out that commit in a clean clone and run
 `make signoff THREADS=8`, which took 2 h 58 min and passed all 18 of its steps.
@@ -145,8 +152,6 @@ What is open
   (`make gate-sim`, `make gate-sim-eco`, `runs/clock_gate_checks.rst`). Seed 7 also leaves three survivors that no
   input shows, so its draw misses the mutant bar by one (25 of 30 against 26); the whole runs keep seed 0
   (`runs/mutants_seed7.rst`).
-- Release 1.2's `make signoff` from a clean clone of its release commit has not run yet; until it has, release 1.1
-  (commit `28a9eb4`) is the last release built that way.
 - The revision's sweep of `HEIGHT` writes shows which height whole jobs took, not that the count settles in its three
   cycles; that rests on timing analysis, and that the hold lasts exactly two cycles on job control's assertion, which
   sign-off's mutant check leaves out. The idle-block case of review finding M2 runs once, with a window half closed by
@@ -175,7 +180,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the base layout through GDS, the floorplan, trial-tree, layout and clock checks, the scan and reset simulations, the early sign-off check and equivalence |
-| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 3 h 15 min at 8 threads for release 1.1 (2 h 58 min for release 1.0) |
+| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 3 h 53 min at 8 threads for release 1.2 (3 h 15 min for release 1.1, 2 h 58 min for release 1.0) |
 | `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
 | `make build/spce/eco_final/spce.odb` | the row-clamping revision: the ECO, repair and final stages on the base's closed database |
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
