@@ -17,6 +17,8 @@ top_supply_layer = "M9"
 mode = "func"
 corner = "SS"
 macro_mw = { fakeram7_128x64 = 2.5, fakeram_256x128 = 2.5, fakeram_256x64 = 2.5, fakeram7_64x21 = 2.5 }
+# Power is measured on the whole run of the testbench's sustained workload
+workload = "test=workload"
 
 # Core clock
 [[timing.clock]]
@@ -114,3 +116,12 @@ max = 34.0
 [[goal]]
 figure = "die_area_um2"
 max = 51520.0
+
+# Power and standard-cell area on the workload: at least 3% under 225.8 mW and 20,851.7 um2 in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 219.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 20220.0

@@ -114,3 +114,12 @@ max = 34.0
 [[goal]]
 figure = "die_area_um2"
 max = 51520.0
+
+# Power and standard-cell area on the workload: at least 3% under 225.4 mW and 20,886.9 um2 in release 1.2
+[[goal]]
+figure = "power_mw"
+max = 218.7
+
+[[goal]]
+figure = "cell_area_um2"
+max = 20260.0
