@@ -34,10 +34,11 @@ foreach macro $macros {
 }
 
 # Cells kept out of the netlist
-# The kit flow's list of weak cells, then DFFHQx4, which has no scan twin, and the cells that the
-# RTL rules exclude (scan flops come in at the floorplan, clock gates only where the RTL places them).
+# The hold cells serve the layout's hold repair alone. DFFHQx4 has no scan twin, and the RTL rules exclude the rest:
+# scan flops come in at the floorplan, clock gates only where the RTL places them. The small drive strengths that the
+# kit flow's list keeps out routed clean in the trials of run I (the layout's settings give the list).
 set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7*
+  HB*_ASAP7*
   DFFHQx4_* SDF* ICG* DFFASRHQN* DFFL* DHL* DLL*
 }
 set_tie_cells -per_port
