@@ -230,6 +230,25 @@ foreach {clock limited} {clk 1 pclk 0} {
     }
   }
 
+  # Macros against the registers: how far the earliest macro leads the earliest register
+  if {$clock eq "clk"} {
+    set macro_times {}
+    set register_times {}
+    foreach entry $timed {
+      if {[string match */clk [lindex $entry 0]]} {
+        lappend macro_times [lindex $entry 1]
+      } else {
+        lappend register_times [lindex $entry 1]
+      }
+    }
+    if {[llength $macro_times] > 0 && [llength $register_times] > 0} {
+      set first_register [tcl::mathfunc::min {*}$register_times]
+      puts [format "%-4s %-24s %s" info macro_clock [format "%d macros, %.1f to %.1f ps, registers from %.1f ps, lead %.1f ps" \
+        [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] $first_register \
+        [expr {$first_register - [tcl::mathfunc::min {*}$macro_times]}]]]
+    }
+  }
+
   set detail [format "%d sinks, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, sink slew up to %.1f ps" \
     [llength $timed] $earliest $latest $mean $skew $worst_slew]
   if {$limited} {
