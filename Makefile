@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOW_SDC := constraints/spce_flow.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth lint equivalence layout check-floorplan check-layout check-clock check-clock-trial report-paths gate-sim gate-sim-eco scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
+.PHONY: all synth lint equivalence layout census check-floorplan check-layout check-clock check-clock-trial report-paths gate-sim gate-sim-eco scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
 	eco-source eco-synth eco-reference check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco \
 	signoff-drc-sample signoff-eco-drc-sample
 all: synth
@@ -66,15 +66,18 @@ lint:
 # Each stage of flow/ reads the database of the stage before it (the floorplan reads the netlist) and writes
 # $(BUILD)/STAGE/$(DESIGN).odb and .def. A stage is redone when its script, the flow's shared settings, the
 # layout tool's hooks, the constraints, its own inputs or the database before it change in content.
-STAGES := floorplan pdn place cts route close final
+STAGES := floorplan pdn place cts route close trim final
 previous_pdn := floorplan
 previous_place := pdn
 previous_cts := place
 previous_route := cts
 previous_close := route
-previous_final := close
-previous_eco := close
-inputs_close := flow/incremental.tcl
+previous_trim := close
+previous_final := trim
+previous_eco := trim
+inputs_place := flow/scan.tcl
+inputs_cts := flow/scan.tcl
+inputs_close := flow/incremental.tcl flow/recovery.tcl
 inputs_eco := flow/incremental.tcl
 inputs_final := flow/merge_gds.py
 FLOW_SHARED := flow/config.tcl flow/setup.tcl flow/regions.tcl
@@ -560,6 +563,47 @@ signoff-eco-drc-sample: $(call stage_db,eco_final) $(ECO_REFERENCE_NETLIST) $(EC
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
+
+# Seed 7's surviving mutants on the row-clamping revision
+# Each mutant's RTL is proved equal to the revision's, or shown to differ, and the target fails when an outcome is not
+# the recorded one (run record "Seed 7's survivors on the revision, proved"). The control moves mutant 27's change to
+# a row whose constant lane 2 does use, so the paired proof must find it.
+MUTANT_DIR := $(BUILD)/mutant_proofs
+MUTANT_CLAIMS := replace
+MUTANT_EXPECT := 26:0 27:0 101:1 control:1
+MUTANT_NAMES := $(foreach pair,$(MUTANT_EXPECT),$(firstword $(subst :, ,$(pair))))
+include tools/mutant_proof.mk
+
+$(MUTANT_DIR)/revision/rtl/spce.sv: $(RTL_FILES) eco/rtl.patch
+	rm -rf $(MUTANT_DIR)/revision
+	mkdir -p $(MUTANT_DIR)/revision
+	cp -r rtl $(MUTANT_DIR)/revision/
+	patch -p1 -s -d $(MUTANT_DIR)/revision < eco/rtl.patch
+
+$(MUTANT_DIR)/%/rtl/spce.sv: $(MUTANT_DIR)/revision/rtl/spce.sv scripts/mutant_proof_sources.py
+	python3 scripts/mutant_proof_sources.py $(MUTANT_DIR)/revision/rtl $(MUTANT_DIR)/$*/rtl $*
+
+$(foreach name,$(MUTANT_NAMES),$(eval $(call mutant_proof_rules,$(name))))
+
+.PHONY: mutant-proofs
+mutant-proofs: $(foreach name,$(MUTANT_NAMES),$(foreach claim,$(MUTANT_CLAIMS),$(MUTANT_DIR)/$(name)/$(claim)/status))
+	@status=0; for pair in $(MUTANT_EXPECT); do mutant=$${pair%:*}; expected=$${pair#*:}; \
+	  for claim in $(MUTANT_CLAIMS); do found=$$(cat $(MUTANT_DIR)/$$mutant/$$claim/status); \
+	    if [ "$$found" = "$$expected" ]; then echo "ok   mutant $$mutant, $$claim: exit $$found"; \
+	    else echo "FAIL mutant $$mutant, $$claim: exit $$found, expected $$expected"; status=1; fi; \
+	  done; \
+	done; exit $$status
+
+# Census of the final layout: cells, area and power by kind, hold cells by the class of path they fix and the stage
+# that added them. Power comes from sign-off's table of instances, when a whole sign-off run has left one.
+CENSUS_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+census: $(call stage_db,final)
+	@mkdir -p $(BUILD)/census
+	python3 scripts/cell_census.py $(BUILD)/final/$(DESIGN).def --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) --netlist $(SYNTH_NETLIST) \
+	  $(if $(wildcard $(CENSUS_POWER)),--power $(CENSUS_POWER)) \
+	  $(foreach stage,place cts route,--stage $(stage) $(BUILD)/$(stage)/$(DESIGN).def) > $(BUILD)/census/census.txt
+	@cat $(BUILD)/census/census.txt
 
 # Layout pictures for the README, with the cells coloured by unit and reduced to 64 colours
 define draw_layout

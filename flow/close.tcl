@@ -48,7 +48,12 @@ set edit {
 
   # Hold and setup
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup
+  repair_timing -setup -setup_margin $close_setup_margin
+
+  # Threshold voltage and size recovery, down to a setup margin over that of the repair
+  source [file join [file dirname [info script]] recovery.tcl]
+  recover_cells $recovery_setup_margin $recovery_rounds
+  repair_timing -hold -hold_margin $hold_margin
   update_region_groups
 }
 source [file join [file dirname [info script]] incremental.tcl]

@@ -26,7 +26,13 @@ set vt_tags {R L SL}
 set vt_names {R RVT L LVT SL SLVT}
 set corner_libraries {slow SS fast FF}
 set macro_masters {fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x21}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+# Cells kept out of the layout's repairs, each for its reason:
+#   DFFHQx4    no scan twin
+#   DFFLQx4    falling edge, no scan twin
+#   DFFASRHQN  asynchronous set and reset, which no register of the RTL has
+# The kit flow's list also keeps out every small drive strength (xp, x1p) and with them the hold cells. These are in:
+# in the trials of run I they routed with no router violation on any of their pins, the east band's rows included.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # Floorplan
 set target_utilization 0.62
@@ -101,8 +107,22 @@ set cts_max_skew 60
 set cts_max_latency 380
 set cts_arguments {-sink_clustering_size 24 -sink_clustering_max_diameter 40}
 
+# Scan chains are stitched again by clock leaf once the tree stands, in bands of this much fast-corner arrival (ps).
+# A link inside one leaf has about 26 ps of hold slack at the fast corner, so a band of 8 ps leaves most links
+# across leaves clear of hold cells.
+set scan_arrival_band 8
+
 # Timing repair
-set hold_margin 10
+# Hold at the fast corner: sign-off has come out up to 3.8 ps under the flow's last figure (runs F to H), and the
+# closing stage's routing moves hold by about 1 ps more, on top of the 8 ps uncertainty of the constraints.
+set hold_margin 5
+
+# Setup at the slow corner: the flow reads it about 4 ps worse than sign-off (run H: +6.4 against +10.4 ps). The
+# closing stage repairs to 7 ps and recovers threshold voltage and size down to 10 ps, so that sign-off keeps about
+# 10 ps in func.
+set close_setup_margin 7
+set recovery_setup_margin 10
+set recovery_rounds {100 50 30 20 15 10 5}
 
 # Routing
 set layer_adjustment 0.25

@@ -60,6 +60,105 @@ estimate_parasitics -placement
 report_clock_latency > [file join $report_dir latency.rpt]
 report_clock_skew > [file join $report_dir skew.rpt]
 
+# Scan chains by clock leaf
+# A shift link into a leaf that the clock reaches later than the launching one eats into hold. A link within one leaf
+# has about 26 ps of hold slack at the fast corner (median, run I's trials), so each chain takes whole leaves of one
+# strip in falling clock arrival, in bands of scan_arrival_band, and runs up and down the strip within each band to
+# keep the links short.
+source [file join [file dirname [info script]] scan.tcl]
+set link_length [scan_link_length $block]
+lassign [scan_domains $block] domains first_stages
+set arrival [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  dict set arrival [get_full_name $pin] [get_property $pin arrival_min_rise]
+}
+proc clock_leaf {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no clock driver for [$inst getName]"
+}
+
+set chains {}
+dict for {domain registers} $domains {
+  set leaves [dict create]
+  set latest 0.0
+  foreach inst $registers {
+    set time [dict get $arrival "[string map {\\ {}} [$inst getName]]/CLK"]
+    set latest [expr {max($latest, $time)}]
+    set box [$inst getBBox]
+    dict lappend leaves [clock_leaf $inst] [list $time [$box xMin] [$box yMin] $inst]
+  }
+
+  # Leaves from west to east, cut into strips of about equal register counts
+  set summary {}
+  dict for {leaf members} $leaves {
+    set mean {}
+    foreach index {0 1 2} {
+      set values [lmap member $members {lindex $member $index}]
+      lappend mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    lappend summary [list {*}$mean $leaf]
+  }
+  set summary [lsort -real -index 1 $summary]
+  set count [expr {$domain eq "clk" ? $scan_chain_count - 1 : 1}]
+  set strips [lrepeat $count {}]
+  set done 0
+  foreach entry $summary {
+    set size [llength [dict get $leaves [lindex $entry 3]]]
+    set strip [expr {min($count - 1, int(($done + $size / 2.0) * $count / [llength $registers]))}]
+    lset strips $strip [concat [lindex $strips $strip] [list $entry]]
+    incr done $size
+  }
+
+  # Bands of arrival from the latest down, swept up and down the strip in turn. A chain starts and ends beside its
+  # pins on the south edge, so an odd last band is swept up its west half and down its east half, and a last band of
+  # one leaf joins the band before it.
+  foreach strip $strips {
+    set bands [dict create]
+    foreach entry $strip {
+      dict lappend bands [expr {int(($latest - [lindex $entry 0]) / $scan_arrival_band)}] $entry
+    }
+    set sweeps [lmap band [lsort -integer [dict keys $bands]] {dict get $bands $band}]
+    if {[llength $sweeps] % 2 == 1} {
+      set last [lindex $sweeps end]
+      if {[llength $last] > 1} {
+        set last [lsort -real -index 1 $last]
+        set middle [expr {[llength $last] / 2}]
+        set sweeps [lreplace $sweeps end end [lrange $last 0 $middle-1] [lrange $last $middle end]]
+      } elseif {[llength $sweeps] > 1} {
+        set sweeps [lreplace $sweeps end-1 end [concat [lindex $sweeps end-1] $last]]
+      }
+    }
+    set chain {}
+    set upward 1
+    foreach sweep $sweeps {
+      set order [lsort -real -index 2 $sweep]
+      if {!$upward} {
+        set order [lreverse $order]
+      }
+      foreach entry $order {
+        set members [lsort -real -index 2 [dict get $leaves [lindex $entry 3]]]
+        if {!$upward} {
+          set members [lreverse $members]
+        }
+        lappend chain {*}[lmap member $members {lindex $member 3}]
+      }
+      set upward [expr {!$upward}]
+    }
+    lappend chains $chain
+  }
+}
+set chains [concat [lrange $chains 0 [expr {$scan_pclk_chain - 1}]] [list [lindex $chains end]] \
+  [lrange $chains $scan_pclk_chain end-1]]
+stitch_chains $block $chains $first_stages
+puts "cts: [remove_dead_cells $block] buffers removed after the stitching"
+puts [format "cts: scan links %.0f um by location, %.0f um by clock leaf" $link_length [scan_link_length $block]]
+estimate_parasitics -placement
+repair_design
+
 # Timing repair behind the tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -1,6 +1,6 @@
 # Functional change on the closed database, by the edit script that SPCE_ECO_EDIT names
 set stage eco
-set previous_stage close
+set previous_stage trim
 if {![info exists ::env(SPCE_ECO_EDIT)]} {
   error "SPCE_ECO_EDIT names no edit script"
 }

@@ -2,7 +2,7 @@
 # The row-clamping revision sets its own stage names and constraints before it sources this file.
 if {![info exists stage]} {
   set stage final
-  set previous_stage close
+  set previous_stage trim
 }
 source [file join [file dirname [info script]] setup.tcl]
 if {[info exists revision_sdc]} {

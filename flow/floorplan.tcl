@@ -168,11 +168,13 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # address of all sixteen banks. A soft blockage keeps it free at global placement, and the placement stage turns it
 # into hard ones between the taps.
 set middle_x [expr {$row_x0 + 2 * $pair_pitch - $pair_gap / 2.0}]
-set clamp_box [list [expr {$middle_x - 10.0}] [expr {$row_y0 - 14.0}] [expr {$middle_x + 10.0}] [expr {$row_y0 - $macro_halo}]]
+set room_y0 [expr {$core_y0 + ceil(($row_y0 - 14.0 - $core_y0) / $row_height) * $row_height}]
+set clamp_box [list [expr {$middle_x - 10.0}] $room_y0 [expr {$middle_x + 10.0}] [expr {$row_y0 - $macro_halo}]]
 create_blockage -region $clamp_box -soft
 
 # The router keeps M2 clear over the room as well. A change made after routing can then put its cells on free sites
-# there, since the legaliser of a routed layout takes no site under another net's wire.
+# there, since the legaliser of a routed layout takes no site under another net's wire. The room starts on a row
+# edge, since an edge inside a row left the M2 pins of that row's cells shorted to the keep-out (run I's trials).
 set tech [ord::get_db_tech]
 odb::dbObstruction_create $block [$tech findLayer M2] {*}[lmap value $clamp_box {expr {round($value * $dbu)}}]
 

@@ -16,8 +16,12 @@ foreach net [$block getNets] {
   }
 }
 set before_places [dict create]
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} cell
+  return $cell
+}
 foreach inst [$block getInsts] {
-  dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before_places [$inst getName] [list [$inst getLocation] [footprint $inst]]
 }
 
 # Edit
@@ -29,7 +33,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_places $name]
-      && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      && [dict get $before_places $name] eq [list [$inst getLocation] [footprint $inst]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -61,7 +65,7 @@ foreach net [$block getNets] {
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set place [list [$inst getLocation] [[$inst getMaster] getName]]
+      set place [list [$inst getLocation] [footprint $inst]]
       if {![dict exists $before_places [$inst getName]] || [dict get $before_places [$inst getName]] ne $place} {
         set changed 1
         break

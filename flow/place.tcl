@@ -86,76 +86,17 @@ puts "place: [llength $scan_flops] flops swapped for scan flops"
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Clock domain of a register: the port at the root of its clock, through gates and buffers
-proc clock_root {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      foreach pin {CLK A} {
-        set input [$driver findITerm $pin]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          return [clock_root [$input getNet]]
-        }
-      }
-    }
-  }
-  return ""
-}
-
-# Driver of a net behind buffers and inverters: a port name, a register or nothing
-proc data_source {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set cell [[$driver getMaster] getName]
-      if {[string match SDFH* $cell]} {
-        return [list register $driver]
-      }
-      if {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
-        return [data_source [[$driver findITerm A] getNet]]
-      }
-    }
-  }
-  return {}
-}
-
-set domain_chains [dict create clk {} pclk {}]
-set positions [dict create]
-set first_stages {}
-foreach inst $scan_flops {
-  set domain [clock_root [[$inst findITerm CLK] getNet]]
-  if {![dict exists $domain_chains $domain]} {
-    error "register [$inst getName] has clock root '$domain'"
-  }
-  dict lappend domain_chains $domain $inst
-  set box [$inst getBBox]
-  dict set positions $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set domain_of($inst) $domain
-}
-
-# Synchroniser first stages: fed by the other clock's registers or by an asynchronous reset port
-foreach inst $scan_flops {
-  set source [data_source [[$inst findITerm D] getNet]]
-  lassign $source kind what
-  if {$kind eq "port" && $what in {rst_n presetn}} {
-    lappend first_stages $inst
-  } elseif {$kind eq "register" && $domain_of($what) ne $domain_of($inst)} {
-    lappend first_stages $inst
-  }
-}
+# Scan chains by location
+source [file join [file dirname [info script]] scan.tcl]
+lassign [scan_domains $block] domain_chains first_stages
 puts "place: [llength $first_stages] synchroniser first stages"
 
-# Scan chains by location
+set positions [dict create]
+foreach inst $scan_flops {
+  set box [$inst getBBox]
+  dict set positions $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # The clk registers are cut into vertical strips from west to east, one a chain. Each chain runs north
 # along the west half of its strip and back south along the east half, so that it starts and ends near
 # its pins on the south edge.
@@ -185,70 +126,8 @@ for {set chain 0} {$chain < $clk_chain_count} {incr chain} {
 }
 set chains [linsert $chains $scan_pclk_chain [serpentine [dict get $domain_chains pclk]]]
 
-# Stitching
-# A chain must not end on a synchroniser's first stage, so the last other register takes the end.
-set chain 0
-foreach registers $chains {
-  if {[lindex $registers end] in $first_stages} {
-    for {set index [expr {[llength $registers] - 2}]} {$index >= 0} {incr index -1} {
-      if {[lindex $registers $index] ni $first_stages} {
-        set registers [concat [lreplace $registers $index $index] [list [lindex $registers $index]]]
-        break
-      }
-    }
-  }
-  set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in_port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in_port connect $previous
-  }
-  foreach inst $registers {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
-      [$inst findITerm QN] connect $previous
-    }
-  }
-
-  # The port leaves its tie cell for the last register's output
-  set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {[$scan_out_port getNet] ne "NULL"} {
-    $scan_out_port disconnect
-  }
-  $scan_out_port connect $previous
-  puts "place: chain $chain, [llength $registers] registers"
-  incr chain
-}
-
-# Ties and buffers that drive nothing after the stitching
-set removed 1
-while {$removed > 0} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
-          odb::dbNet_destroy $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-}
+stitch_chains $block $chains $first_stages
+puts "place: [remove_dead_cells $block] ties and buffers removed after the stitching"
 
 # Port buffers and electrical repair, which also builds the scan_en tree
 buffer_ports -inputs -outputs

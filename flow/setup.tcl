@@ -37,7 +37,7 @@ if {$previous_stage eq ""} {
 }
 
 # Port budgets count from the mean clock arrival once the tree stands, so the constraints are read after it.
-set ::clock_tree_built [expr {$previous_stage in {cts route close final eco}}]
+set ::clock_tree_built [expr {$previous_stage in {cts route close trim final eco}}]
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 
