@@ -161,7 +161,7 @@ ECO_EDIT ?= eco/row_clamp.tcl
 previous_eco_repair := eco
 previous_eco_final := eco_repair
 inputs_eco += $(ECO_EDIT) eco/row_clamp.sdc
-inputs_eco_repair := flow/incremental.tcl eco/row_clamp.sdc
+inputs_eco_repair := flow/incremental.tcl flow/faster_paths.tcl eco/row_clamp.sdc
 inputs_eco_final := flow/final.tcl flow/merge_gds.py eco/row_clamp.sdc
 $(foreach stage,eco eco_repair eco_final,$(eval $(call layout_stage,$(stage))))
 

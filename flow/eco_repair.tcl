@@ -18,6 +18,11 @@ set edit {
   # on the flow's extraction, and sign-off extracts on its own, so the repair keeps a margin.
   repair_timing -setup -setup_margin 10 -sequence {size vt_swap} -skip_last_gasp
 
+  # The recovered base leaves the repair ends a few picoseconds short of its margin, where it stops for cost, so the
+  # cells on those paths go to faster threshold voltages.
+  source [file join [file dirname [info script]] faster_paths.tcl]
+  faster_paths 10 4
+
   # Hold, endpoint by endpoint
   # The new registers join their chains right behind a neighbour, so their scan inputs come a short wire after its
   # output (1.3 ps of hold at FF on run H). The hold repair mends such an end only with the base's whole margin in
