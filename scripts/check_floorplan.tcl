@@ -24,13 +24,35 @@ if {[info exists ::env(CHECK_EDIT)]} {
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set failures 0
-proc judge {name ok detail} {
-  global failures
-  puts [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr failures
+# Open items
+# A failing item passes as open only under a row of the pending list named floorplan_ and the item's name.
+set pending [dict create]
+set stream [open [file join $project_dir signoff pending]]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^floorplan_(\S+)\s+(.*)$} $line -> key reason]} {
+    dict set pending $key $reason
   }
+}
+close $stream
+
+set failures 0
+set open_items 0
+set failed_items {}
+# An item that can't be judged fails whatever the pending list says.
+proc judge {name ok detail {judged 1}} {
+  global failures open_items failed_items pending
+  set verdict ok
+  if {!$ok} {
+    lappend failed_items $name
+    if {$judged && [dict exists $pending $name]} {
+      set verdict open
+      incr open_items
+    } else {
+      set verdict FAIL
+      incr failures
+    }
+  }
+  puts [format "%-4s %-28s %s" $verdict $name $detail]
 }
 proc microns {value} {
   global dbu
@@ -66,7 +88,7 @@ if {[file exists $report]} {
   set start [expr {([dict get $figures cell_area] + $taps + [dict get $figures macro_area]) / $core_area}]
   judge outline/start_utilization [expr {abs($start - 0.62) <= 0.01}] [format "%.1f %% at the floorplan" [expr {100 * $start}]]
 } else {
-  judge outline/start_utilization 0 "no floorplan report $report"
+  judge outline/start_utilization 0 "no floorplan report $report" 0
 }
 set area 0.0
 foreach inst [$block getInsts] {
@@ -316,5 +338,12 @@ foreach inst $registers {
 judge scan/enable [expr {[llength $enable_missing] == 0}] \
   "[llength $enable_missing] scan flops with SE off the scan_en tree [lrange $enable_missing 0 1]"
 
-puts [expr {$failures == 0 ? "check_floorplan: pass" : "check_floorplan: $failures failed"}]
+# Rows of the pending list with nothing failing under them must go.
+dict for {key reason} $pending {
+  if {$key ni $failed_items} {
+    judge pending/$key 0 "row of the pending list with nothing failing under it"
+  }
+}
+
+puts [expr {$failures == 0 ? "check_floorplan: pass, $open_items open" : "check_floorplan: $failures failed, $open_items open"}]
 exit [expr {$failures == 0 ? 0 : 1}]
