@@ -78,6 +78,7 @@ previous_eco := trim
 inputs_place := flow/scan.tcl
 inputs_cts := flow/scan.tcl
 inputs_close := flow/incremental.tcl flow/recovery.tcl
+inputs_trim := flow/faster_paths.tcl
 inputs_eco := flow/incremental.tcl
 inputs_final := flow/merge_gds.py
 FLOW_SHARED := flow/config.tcl flow/setup.tcl flow/regions.tcl

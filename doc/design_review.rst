@@ -353,3 +353,63 @@ and the clock period. The findings:
        result under every mixed count differs from both.
      - the ``clamp_sweep`` run (4095 and 4096, which differ in all 13 bits); ``make clamp-mutants``, whose copy that
        loads bits 12 to 7 a cycle early fails on results that match neither height
+
+Release 1.3
+-----------
+
+Release 1.2 was reviewed as a production block against the plan for release 1.3: its power and area recovered on the
+same RTL and outline, in ordinary operation, in scan shift and at the fast corner, against the clock targets and the
+ECO's bill. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - Sign-off's worst hold at the fast corner came out 0.1 to 3.8 ps under the flow's 10 ps repair margin on runs F to
+       H, so a margin of 2 to 3 ps would leave -1 to -2 ps on a layout like run F's.
+     - The kit's extraction rules hold one corner, and sign-off reads its one extraction at SS, TT and FF, as the
+       closing stage does with its own. The repair margin is 5 ps: the largest gap seen (3.8 ps) and about 1 ps for
+       the closing stage's routing.
+     - sign-off's ``slack`` at FF in both modes on run I and its revision, against the flow's last figure (the run
+       record "Release 1.3: power and area recovery")
+   * - P2
+     - high
+     - A macro clock lead large enough to remove most of the macros' 50 ps input-hold fixes would take the skew to 75
+       to 100 ps and eat the tree margin that the ECO relies on.
+     - The macros stay on the register tree, balanced with the registers. At most 719 hold cells (54 um2) sat at
+       macro inputs on run H and 297 on trial B, against the skew left under 60 ps, so no lead is taken. The clock
+       check prints where the macros arrive among the registers, and every macro stays a sink of the skew check.
+     - ``make check-clock-trial``, ``make check-clock`` and ``make check-clock-eco`` at SS and FF (the ``macro_clock``
+       line); the census's count of hold cells at macro inputs
+   * - P3
+     - high
+     - Some 900 leaf crossings on leaf-ordered chains with a lockup latch at each would cost about 197 um2 and a clock
+       pin toggling in ``func``, and the chain tracer accepts only buffers and inverters between ``QN`` and ``SI``.
+     - After the tree each chain takes whole leaves of its strip, in bands of 8 ps of fast-corner arrival from the
+       latest down, swept up and down the strip and ending at its pins. A link inside one leaf has about 26 ps of
+       hold slack at FF, so a crossing within a band needs no latch, and a hold cell closes one that still misses.
+       No lockup latch is used.
+     - the census of run I (hold cells on scan links), ``make scan-sim`` and ``make scan-sim-eco``, ``make check-eco``,
+       shift hold at FF in sign-off, sign-off's ``structure``
+   * - P4
+     - medium
+     - The revision adds about 35 um2 to the base, so a base just under 20,220 um2 leaves its revision 5 um2 under its
+       own goal.
+     - Run I's working targets are 20,180 um2 and 218.5 mW; the small drive strengths in synthesis took run I to
+       18,105 um2.
+     - sign-off's ``goals`` on ``spce`` and ``spce_eco``; ``cell_area_um2`` and ``power_mw`` in ``runs/signoff.csv``
+   * - P5
+     - medium
+     - Pin-access faults show only in detailed routing, and a new exclusion list means a new synthesis, which the ECO
+       reuses by name and structure.
+     - The trials routed every small drive strength and hold cell with no router violation at their pins. Their one
+       short came from the room's M2 keep-out, whose edge fell inside a row, and the room now starts on a row edge.
+       The ECO stage counted 187 cells on run I's netlist (192 with the repair's buffers) before run I was accepted.
+     - router DRC 0 and sign-off's ``routing`` on run I; the ECO stage's bill on run I

@@ -53,6 +53,7 @@ proc recover_cells {margin thresholds} {
   }
 
   set changed_total 0
+  set original [dict create]
   foreach threshold $thresholds {
     set round {}
     foreach inst [$block getInsts] {
@@ -71,6 +72,9 @@ proc recover_cells {margin thresholds} {
       set slack [recovery_slack $inst]
       if {$slack ne "" && $slack >= $margin + $threshold} {
         lappend round [list $inst $name]
+        if {![dict exists $original $inst]} {
+          dict set original $inst $name
+        }
         $inst swapMaster [$db findMaster $next]
       }
     }
@@ -102,10 +106,45 @@ proc recover_cells {margin thresholds} {
         break
       }
     }
+    foreach entry $round {
+      set inst [lindex $entry 0]
+      if {![dict exists $round_cells $inst] && [dict get $original $inst] eq [[$inst getMaster] getName]} {
+        dict unset original $inst
+      }
+    }
     set kept [dict size $round_cells]
     incr changed_total $kept
     puts [format "recovery: %.0f ps over the margin, %d cells changed, %d taken back, worst setup slack %.2f ps" \
       $threshold [llength $round] $taken_back [worst_slack -max]]
   }
-  return $changed_total
+
+  # A slower cell can leave its net over the slew limit of Liberty (a hold cell on two macro inputs, in run I's first
+  # try), so the recovery takes back its own changes at the drivers of such nets.
+  for {set pass 0} {$pass < 5} {incr pass} {
+    with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+    set undone 0
+    foreach line [split $violations \n] {
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {[llength $pin] != 1} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {$inst ne "NULL" && [dict exists $original $inst]} {
+          $inst swapMaster [$db findMaster [dict get $original $inst]]
+          dict unset original $inst
+          incr undone
+        }
+      }
+    }
+    puts "recovery: $undone changes taken back at nets over a slew or capacitance limit"
+    if {$undone == 0} {
+      break
+    }
+  }
+  return [dict size $original]
 }

@@ -1,7 +1,9 @@
 # Setup trim on the routed database
 # Routing the nets that the closing stage's recovery resized takes a few picoseconds from some of its paths. The
-# cells on paths under the closing margin go to a faster threshold voltage, which keeps every pin and wire, so
-# nothing is placed or routed again.
+# cells on paths under the closing margin go to a faster threshold voltage of the same cell, which keeps every pin
+# shape and wire, so nothing is placed or routed again. The layout tool's own swap of threshold voltages also moves
+# between drive strengths of one footprint, whose pins differ (AOI22xp5 to AOI22xp33 left an open net in run I's
+# second try).
 set stage trim
 set previous_stage close
 source [file join [file dirname [info script]] setup.tcl]
@@ -18,7 +20,8 @@ foreach corner [dict keys $corner_libraries] {
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin $close_setup_margin -sequence vt_swap -skip_last_gasp
+source [file join [file dirname [info script]] faster_paths.tcl]
+faster_paths $close_setup_margin 4
 
 report_design_area
 report_wns
