@@ -124,6 +124,16 @@ unchecked. The table lists the records in the order in which they were made.
      - ``make signoff`` from a clean clone of commit ``28a9eb4``
      - 23 of 23 steps in 3 h 15 min; SIGNOFF PASS for ``spce`` and ``spce_eco``; both final DEFs rebuilt bit for bit as
        run H and its revision
+   * - ``power_area_recovery.rst``
+     - every layout stage, synthesis, sign-off
+     - release 1.3: where run H's cells and power go, trials A to S2 of each lever, run I and its revision
+     - run I 122,518 placed cells and 18,105 um2 against run H's 135,316 and 20,851.7 um2; hold cells 2,114 against
+       10,630; trial S2 218.99 mW on sign-off's power check
+   * - ``mutants_seed7_proofs.rst``
+     - equivalence
+     - seed 7's survivors 26, 27 and 101 on the revision, by the equivalence checker
+     - 26 and 27 equivalent to the revision; 101 undecided by the checker and shown only by an APB3 violation at a
+       core clock of 40 ns
 
 ``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run H's sign-off run,
 those of ``spce_eco`` from the revision's on run H, and later runs are held to its figures. It is not edited by hand.

@@ -51,7 +51,8 @@ makes every quarter-pel offset win (``scripts/offset_sweep_case.py``: 98 jobs, e
 with the probe's cases): the unmutated design and survivors 3, 6, 12, 26, 27 and 99 passed it, and mutants 0 and 1
 (caught by the committed ``single`` case) failed it. So no committed or probe input reaches the outputs through these
 two changes either; that they only touch table entries of offsets that lane 2 never gets is the reading of the tables,
-not a proof.
+not a proof. The equivalence checker later proved both equivalent to the revision for every offset (run record
+"Seed 7's survivors on the revision, proved"), so that reading of the tables was wrong.
 
 No better test was found for any of the six, and the design and the draw of the whole runs are left as they are: the
 whole runs of ``make signoff`` keep seed 0, and each revision's layout is checked once more on the DRC windows of

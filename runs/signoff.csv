@@ -2,19 +2,19 @@ name,figure,value
 spce,bench_cycles_per_job,32.08
 spce,bench_traffic_end_ns,15195.6
 spce,bench_traffic_start_ns,4026.6
-spce,cell_area_um2,20851.7
+spce,cell_area_um2,18105.2
 spce,core_area_um2,49541
 spce,die_area_um2,51510.3
 spce,excepted_endpoints,292
 spce,exceptions,14
-spce,hold_slack_ns,0.00993
+spce,hold_slack_ns,0.004675
 spce,max_delays_ns,0.68
 spce,period_ns,0.68
-spce,power_mw,225.819
-spce,setup_slack_ns,0.010436
-spce,synth_cells,116911
+spce,power_mw,217.73
+spce,setup_slack_ns,0.010478
+spce,synth_cells,110624
 spce,timed_endpoints,95256
-spce,wire_length_um,886025
+spce,wire_length_um,817812
 spce_eco,bench_cycles_per_job,32.08
 spce_eco,bench_traffic_end_ns,15336.4
 spce_eco,bench_traffic_start_ns,4167.4

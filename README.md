@@ -10,14 +10,63 @@ pads pictures, as an ECO on the routed base.
 
 ![Routed layout, cells coloured by unit](doc/images/layout.png)
 
-The picture is run H, the base of release 1.1: the 16 window banks along the north edge with the filter banks and the
+The picture is run I, the base of release 1.3 (in progress): the 16 window banks along the north edge with the filter banks and the
 reference buffer's registers in their channels, the source CTU and sums macros in the west with the source loader, the
 lanes in the middle, and the cost unit and selector in the east band beside the lambda macro and the result pins. The
 two outlined regions of the floorplan hold their units: the east band, and the window address generator's region under
 the middle of the bank row, whose upper part is the room for the row-clamping change (the floorplan document, section
-Regions). `doc/images/layout_eco.png` shows the revision of release 1.2, with the 181 cells that it adds in red: in
+Regions). `doc/images/layout_eco.png` shows the revision on run I, with the 191 cells that it adds in red: in
 that room, beside the register file in the south-east, beside `hold_valid` in job control, and at the job pins in the
 south-west.
+
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 recovers power and standard-cell area on both revisions, on the same RTL, outline, macros, pins and power
+grid, with setup at the slow corner kept at +10 ps or better. Its goals are in the limits: at most 219.0 mW and
+20,220 um2 on the base, 218.7 mW and 20,260 um2 on the revision. The base is laid out again as run I
+(`runs/power_area_recovery.rst`):
+
+- Scan chains are stitched again once the clock tree stands, each chain taking whole leaves of its strip in bands of
+  fast-corner arrival and ending at its pins, so scan links need 275 hold cells where run H had 7,629.
+- Hold is repaired to 5 ps over the constraints' uncertainty (run H: 10 ps), with the kit's hold cells, and synthesis
+  takes the kit's small drive strengths. Only the registers without a scan twin and the one with asynchronous set and
+  reset stay excluded, each with its reason in the flow's settings.
+- The closing stage steps cells with setup slack up one threshold voltage and registers down to drive 1, and takes back
+  any change that leaves a path under 10 ps or a net over its slew limit. A trim stage then takes the few paths that
+  routing left under 7 ps to faster threshold voltages of the same cells, with no wire changed.
+- The revision's repair does the same on its own paths after sizing, and its ECO adds 191 cells on run I.
+
+Run I has 122,518 placed cells and 18,105 um2 of standard cells (run H: 135,316 and 20,851.7 um2), with no router
+violation; SLVT is 14.2% of the cells. Its figures from sign-off and the state of each check are in the table below.
+The release itself, a clean `make signoff` of its commit with both revisions signed off, has not been run yet, so
+release 1.2 (commit `9f667fb`) is the last released state.
+
+| figure | goal or target | run H (release 1.1) | run I | revision on run I |
+|---|---|---|---|---|
+| power on the workload | 219.0 mW (base), 218.7 mW (revision) | 225.8 mW | 217.73 mW | not yet measured |
+| standard-cell area | 20,220 um2 (base), 20,260 um2 (revision) | 20,851.7 um2 | 18,105.2 um2 | about 18,140 um2 (not yet measured by sign-off) |
+| placed cells | | 135,316 | 122,518 | 122,709 |
+| hold cells | | 10,630 (7,629 on scan links) | 2,114 (275 on scan links) | |
+| setup in func at SS | +10 ps or better | +10.4 ps | +10.5 ps (TT +109.7, FF +158.2; shift +395.0 at SS) | +10.0 ps on the flow's extraction |
+| hold at FF | 0 | +9.9 ps | +4.7 ps (SS +19.2, TT +11.1) | |
+| SLVT share | 25% | 14.6% | 14.2% | |
+| ECO cells added | 200 | | | 191 (187 and 4 repair buffers) |
+
+Run I's figures come from its whole sign-off run at commit `1cb2b7f` (SIGNOFF PASS, 28 checks, with `--record`; IR drop 1.61% on VDD and 1.31% on VSS, clock skew 28.9 ps, port-register skew 19.8 ps, clock slew 33.5 ps, mutants 30 of 30 and 18 of 20, 32.08 cycles a job), the revision's from its layout
+stages and own checks at the same commit; its whole sign-off run has not been made. What is still open for the
+release:
+
+- The revision's equivalence (`make equivalence-eco`) ended undecided after its 30 minutes on run I's netlist (exit 2,
+  no relation found between the registers, with most of its hint stages unused); every other own check of the
+  revision passes on run I (`check-eco`, `check-layout-eco`, `check-clock-eco`, `scan-sim-eco`, `reset-sim-eco`,
+  `gate-sim-eco` 24 of 24, `clamp-mutants`).
+- The revision's whole sign-off run, the views of both revisions against sign-off, and the clean `make signoff` of the
+  release commit.
+- The start utilization on the frozen outline is 57.4% with the smaller netlist, against the 62% at which the outline
+  was frozen (`signoff/pending`).
+- Seed 7's survivor 101 is undecided by the equivalence checker; a simulation shows it only with an APB3 violation at
+  a 40 ns core clock (`runs/mutants_seed7_proofs.rst`).
 
 Release 1.2
 -----------
