@@ -342,8 +342,8 @@ The second ratio takes the sign of ``num2``: ``q2`` is negated when ``num2 < 0``
 
 ``lambda`` is the lambda table entry at the job's ``qp``, a fraction with 4 bits after the point. ``bits`` is the length
 of the signed Exp-Golomb code of the vector difference component, at most 27 for the largest difference, so
-``rate`` has at most 23 bits. ``ssim`` reaches 16384 only when both denominators are 0, and a perfect match gives 16382
-or 16383.
+``rate`` has at most 23 bits. ``ssim`` reaches 16384 only when both denominators are 0, and otherwise a perfect match
+gives 16380 to 16383.
 
 Registers
 ---------
@@ -395,7 +395,7 @@ Fields not listed read as zero and ignore writes.
      -
      - 7:4
      -
-     - ``results_waiting``: results in the result queue
+     - ``results_waiting``: finished results in the block, the one on ``res_data`` included
    * - 0x00C
      - ``RESULTS``
      - read
@@ -448,16 +448,24 @@ APB transfers
 
 Every access takes more than one ``pclk`` cycle, so ``apb_pready`` is low in the first cycle of the access phase. The
 access is carried to the core clock and performed there, and ``apb_pready`` rises with the read data and the error flag
-once the core has answered. An access takes about eight ``pclk`` cycles. While the core is in reset, an access completes
-in its second access cycle with ``apb_pslverr`` high and is not performed.
+once the core has answered. An access takes six ``pclk`` cycles, the setup cycle and five access cycles.
+
+The APB side follows the core reset through its own synchronizer of ``rst_n``. While it sees the core in reset, an access
+completes in its second access cycle with ``apb_pslverr`` high and is not performed. At the end of a core reset this
+holds for every access whose setup cycle ends at or before the first ``pclk`` edge that samples ``rst_n`` high, although
+the core may be out of reset by then. An access whose setup cycle ends at a later edge is performed normally.
+
+``pclk`` may stop while no access is in progress. Jobs go on meanwhile, since only the APB side runs on ``pclk``.
 
 Register changes and jobs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Jobs are scored in groups of up to four (see the specification, section Scheduling). A write to ``K_SSE``, ``K_SSIM``,
 ``C1`` or ``C2`` takes effect for the first group that starts after the write is performed, and never within a group, so
-each job is scored under one setting. Software that needs a known setting for a given job writes it before that job is
-sent, or while the block is idle.
+each job is scored under one setting. With one round a pass (8 or 9 lanes), a job sent after ``apb_pready`` has completed
+the write is scored with the new setting, because a group takes its last job 48 cycles after its first and the write
+completes about 55 cycles after the core performed it. With two rounds a pass such a job can still join a group that
+started before the write, so software that needs a known setting for a given job writes it while the block is idle.
 
 A job reads its lambda entry once, when it is accepted. The job's read has priority, and an APB access to the table
 waits for it and is performed in the next cycle, so neither is lost. A job accepted in the same cycle as an APB write to
@@ -506,7 +514,8 @@ while jobs read from closed halves. A half closes when it holds 16 windows, or e
 completely written window in it and the other half is free. The fill then moves to the other half, and ``ref_ready`` stays
 low until that half is free. A half is freed when the last job that uses it has read its window for pass 2. A half is
 therefore never written and read in the same cycle. An upstream that sends one window and then waits for that window's
-job to finish does not deadlock the block, and full rate needs the reference fill to run up to 16 windows ahead of the jobs.
+job to finish does not deadlock the block. A half closes early only between windows, so an upstream that waits for a
+result must not stop inside a window. Full rate needs the reference fill to run up to 16 windows ahead of the jobs.
 
 Source buffer
 ~~~~~~~~~~~~~
@@ -532,6 +541,11 @@ have been high for three cycles when ``job_ready`` rises, where the base revisio
 registered inside the block and needs the extra cycle to reach the valid-row count (section Row clamping). Only a job that
 arrives at an idle block, or just before its round would start, waits the extra cycle. Pass 1 still resolves within 64
 cycles of the transfer, and a sustained workload, whose jobs wait ahead of their rounds, runs at the same cycles a job.
+
+A job whose window half must first close early waits longer. If its window was complete when it arrived, the job is
+transferred at the earliest in its fifth cycle at the port (sixth in the row-clamping revision), because the close takes
+two cycles. A job that arrives before its window is complete is transferred at the earliest in the third cycle after the
+one in which the window's last beat is transferred.
 
 Results
 ~~~~~~~
@@ -567,7 +581,7 @@ synchronized reset, so that they fall at the edge at which the reset takes effec
 
 After a core reset the next window, CTU and job are the first again, so the upstream starts all three streams afresh.
 The 3-period minimum lets the APB side see every core reset, which it needs in order to complete an access that the reset
-cut short.
+cut short. A master may start an access in the first cycle after it samples ``presetn`` high.
 
 Transfers between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,7 +609,8 @@ acknowledge to be low. The cases in which a reset meets an access are these:
    * - APB reset during an access
      - the access is abandoned; a write that the core had already performed stays performed
    * - access in the first ``pclk`` cycle after either reset
-     - performed normally once the core is out of reset
+     - performed normally after ``presetn``, and after ``rst_n`` if its setup cycle ends after the first ``pclk`` edge
+       that samples ``rst_n`` high (section APB transfers)
 
 The APB side completes an access at the first ``pclk`` edge at which its synchronizer shows the acknowledge, and takes
 ``apb_pslverr`` from the core's error flag at that edge. In a core reset the request, still high, is answered again with
