@@ -149,6 +149,17 @@ define run_gate_sim
   exit $$status )
 endef
 
+# $(call run_regs_reset_sim,NAME,SOURCES,LOG) runs the register file's bench of core resets across APB accesses on
+# SOURCES, and prints its sweep, boundary and failure lines and the final line. It fails on the simulator's exit code
+# and on a log without a passing final line.
+define run_regs_reset_sim
+( echo "register file across core resets: $1, log in $3"; \
+  printf '%s\n' tb/spce_regs_reset_tb.sv $2 > $(basename $3).f; \
+  $(POPPY) sim -f $(basename $3).f --top spce_regs_reset_tb --threads 1 > $3 2>&1; \
+  status=$$?; grep -E '^(sweep|boundary|FAIL) ' $3; grep -E '^regs_reset: [0-9]' $3 || tail -5 $3; \
+  grep -qE '^regs_reset: 0 faults .*PASS$$' $3 || status=1; exit $$status )
+endef
+
 # Layout checks
 # $(call run_layout_check,SCRIPT,DATABASE,EDIT,LOG,SETTINGS) runs a check script on a stage's database, with an edit
 # script applied first if one is given, and prints the items that failed or are open. The exit code is the script's.
