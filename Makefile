@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth lint equivalence layout census check-floorplan check-layout check-clock check-clock-trial report-paths gate-sim gate-sim-eco scan-sim reset-sim views signoff-design signoff-early signoff-full signoff image ci clean FORCE \
 	eco-source eco-synth eco-reference check-eco check-clock-eco scan-sim-eco reset-sim-eco equivalence-eco views-eco signoff-eco-full image-eco check-layout-eco \
-	signoff-drc-sample signoff-eco-drc-sample
+	signoff-drc-sample signoff-eco-drc-sample regs-reset-sim regs-reset-sim-eco
 all: synth
 
 # A failed step leaves no output behind, so that the next run does it again. A stage that stops in its reports has
@@ -342,6 +342,30 @@ reset-sim: $(call stage_db,final) $(VT_CELL_MODELS)
 reset-sim-eco: $(call stage_db,eco_final) $(VT_CELL_MODELS) $(ECO_SOURCE)/rtl/spce.sv
 	$(reset_sim)
 
+# Register file across core resets
+# The APB side, the register file and both reset synchronizers, joined as in the top level, with reads and writes cut
+# by a core reset at every step of the access and every phase of pclk against clk. The bench prints the outcomes and
+# the boundary of the reset table, and fails on a core answer that changes while the APB side may take it, on a read
+# that returns anything but its data or zero with apb_pslverr, and on a lambda write that the outcome does not account for.
+REGS_RESET_UNITS := spce_sync spce_reset_sync spce_sram_64x21 spce_apb spce_regs
+REGS_RESET_DIR := $(BUILD)/regs_reset
+regs_reset_sources = $(filter $(foreach unit,$(REGS_RESET_UNITS),%/$(unit).sv),$(RTL_FILES)) \
+	-v $(filter %/fakeram7_64x21.v,$(MACRO_MODELS))
+
+regs-reset-sim-eco: private REGS_RESET_DIR := $(BUILD)/regs_reset_eco
+regs-reset-sim-eco: private RTL_FILES := $(ECO_RTL_FILES)
+
+define regs_reset_sim
+	@mkdir -p $(REGS_RESET_DIR)
+	@$(call run_regs_reset_sim,$(dir $(firstword $(RTL_FILES))),$(regs_reset_sources),$(REGS_RESET_DIR)/regs_reset.log)
+endef
+
+regs-reset-sim:
+	$(regs_reset_sim)
+
+regs-reset-sim-eco: $(ECO_SOURCE)/rtl/spce.sv
+	$(regs_reset_sim)
+
 # Clock-gate runs
 # With GATE_WATCH defined the testbench watches the clock pin of every clock gate, and GATE_NETLIST names those pins as
 # the netlists do. Sign-off's bench may not look inside the design, so these runs are the project's own: every bench
@@ -539,9 +563,9 @@ signoff-early: $(if $(EARLY_STAGE),$(call stage_db,place),$(SYNTH_NETLIST))
 
 # The whole sign-off of the final layout, then the project's own checks and the hand-off views. Every step runs even
 # after a failure, and the target fails if one did.
-SIGNOFF_STEPS := signoff-full signoff-drc-sample check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim equivalence \
-	views check-views signoff-eco-full signoff-eco-drc-sample check-eco check-layout-eco check-clock-eco scan-sim-eco reset-sim-eco \
-	gate-sim-eco clamp-mutants equivalence-eco views-eco check-views-eco
+SIGNOFF_STEPS := signoff-full signoff-drc-sample check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim regs-reset-sim \
+	equivalence views check-views signoff-eco-full signoff-eco-drc-sample check-eco check-layout-eco check-clock-eco scan-sim-eco \
+	reset-sim-eco gate-sim-eco regs-reset-sim-eco clamp-mutants equivalence-eco views-eco check-views-eco
 # The whole runs draw their sampled points (the DRC windows among them) and their mutants with the command's own seed,
 # as runs F and G did. Each revision's layout is then checked once more on the DRC windows of another draw,
 # DRC_SAMPLE_SEED. A whole run with that seed would draw other mutants too: seed 7's draw of the base left five
@@ -623,7 +647,8 @@ image-eco: $(call stage_db,eco_final) $(call stage_db,final)
 # Every step runs even after a failure, so that one run shows all that is broken. The tools come with the machine,
 # so a missing one fails the run rather than skipping its step. The GDS merge of the final stage needs KLayout. The
 # design checks need only the sources, so they run beside the layout steps on fewer cores.
-CI_STEPS := synth layout check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim signoff-early equivalence
+CI_STEPS := synth layout check-floorplan check-clock-trial check-layout check-clock scan-sim reset-sim gate-sim regs-reset-sim signoff-early \
+	equivalence
 CI_DESIGN_THREADS ?= 6
 
 # $(call run_steps,STEPS) makes each step in turn, reports its time, and fails at the end if one failed.

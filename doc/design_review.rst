@@ -339,8 +339,9 @@ and the clock period. The findings:
      - medium
      - When ``rst_n`` falls just before the APB side completes an access, the access completes without
        ``apb_pslverr`` while the reset clears the register, against the interface document's reset table.
-     - The interface document states the window for every register that ``rst_n`` clears: ``rst_n`` falling within
-       about four core periods before the ``pclk`` edge that completes the access. The base RTL stays as it is.
+     - The interface document states the boundary for every register that ``rst_n`` clears: the access completes
+       with ``apb_pslverr`` exactly when ``rst_n`` is low at the ``pclk`` edge three periods before the one that
+       completes it. The core side takes no request in reset and holds its answer, so that boundary is exact.
      - the ``reset_height`` run: each reset alone and both together, at their minimum lengths, starting in every
        ``clk`` cycle across writes of ``HEIGHT`` and ``C1``, failing unless ``rst_n`` clears a completed write both with
        and without ``apb_pslverr``, and a write or read in the first cycle after each reset

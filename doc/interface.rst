@@ -598,12 +598,13 @@ acknowledge to be low. The cases in which a reset meets an access are these:
      - outcome
    * - core reset while the request is high and not yet performed
      - the APB side sees the reset and completes the access with ``apb_pslverr``; the access is not performed
-   * - core reset after the access was performed, ``rst_n`` falling more than four core periods before the ``pclk`` edge
-       that completes the access
-     - the APB side completes the access with ``apb_pslverr``; a write stays performed unless the reset cleared its register
-   * - core reset after the access was performed, ``rst_n`` falling within four core periods before that edge
-     - the APB side completes the access without ``apb_pslverr``, and the reset then clears a written register of the
-       core to its reset value
+   * - core reset after the access was performed, with ``rst_n`` low at the ``pclk`` edge three periods before the edge
+       at which ``apb_pready`` is sampled high
+     - the APB side completes the access with ``apb_pslverr`` and a read returns zero; a write stays performed unless
+       the reset cleared its register
+   * - core reset after the access was performed, with ``rst_n`` still high at that edge
+     - the APB side completes the access without ``apb_pslverr`` and a read returns its data; the reset then clears a
+       written register of the core to its reset value
    * - request still high when the core leaves reset
      - the core answers it with an error acknowledge and does not perform it
    * - APB reset during an access
@@ -612,12 +613,13 @@ acknowledge to be low. The cases in which a reset meets an access are these:
      - performed normally after ``presetn``, and after ``rst_n`` if its setup cycle ends after the first ``pclk`` edge
        that samples ``rst_n`` high (section APB transfers)
 
-The APB side completes an access at the first ``pclk`` edge at which its synchronizer shows the acknowledge, and takes
-``apb_pslverr`` from the core's error flag at that edge. In a core reset the request, still high, is answered again with
-an error about four core edges after ``rst_n`` falls, while the acknowledge that the APB side has already seen stays in its
-synchronizer. So when ``rst_n`` falls within about four core periods (2.7 ns) before the edge that
-completes the access, a write completes without ``apb_pslverr`` although the core reset then clears the register, and a
-read completes with the data it read. A reset that falls earlier makes the access complete with ``apb_pslverr``, and a
-read then returns zero. This holds for every register that ``rst_n`` clears (``CTRL``, ``K_SSE``, ``K_SSIM``, ``C1``,
-``C2`` and ``HEIGHT``). Software that resets the core writes its settings again after the reset, whatever an access in
-flight returned.
+While the core is in reset it takes no request, and its read data and error flag keep their values. The APB side raises
+``apb_pready`` at the first ``pclk`` edge at which its synchronizers show either the acknowledge, with the core's read
+data and error flag, or the core reset, with zero and ``apb_pslverr``, the reset taking precedence, and the access
+completes at the next edge. So an access that completes at edge P ends with ``apb_pslverr`` exactly when ``rst_n`` is
+already low at edge P-3, at every phase of ``clk`` against ``pclk``. A reset that falls later reaches the APB side after
+it has taken the core's answer, so a write completes without ``apb_pslverr`` although the core reset then clears the
+register, and a read completes with the data it read. This holds for every register that ``rst_n`` clears (``CTRL``,
+``K_SSE``, ``K_SSIM``, ``C1``, ``C2`` and ``HEIGHT``). ``rst_n`` leaves the lambda table, so a write to a ``LAMBDA``
+entry that completes with ``apb_pslverr`` may have been performed. Software that resets the core writes its settings
+again after the reset, whatever an access in flight returned.

@@ -220,8 +220,9 @@ Register file
 ``spce_apb`` runs on ``pclk`` and holds the APB side of the handshake. ``spce_regs`` runs on ``clk`` and holds the
 registers and the lambda macro. Request, address, write flag and data cross to ``clk`` with only the request
 synchronized, since the others are held stable while it is high. The acknowledge, read data and error flag cross back in
-the same way. The core side ignores a request until it has seen the request low once after reset, so a request that was
-high when the core left reset gets an error acknowledge.
+the same way. The core side takes no request while it is in reset, and its read data and error flag then keep their
+values, since the APB side may still be taking them. After reset it ignores a request until it has seen the request
+low once, so a request that was high when the core left reset gets an error acknowledge.
 
 Memories
 --------

@@ -301,6 +301,29 @@ asserts both resets for their minimum lengths and then holds every valid, ready 
 300 ``pclk`` cycles and across a read of ``ID``. It runs on the RTL as well. Each bench fails on the bad netlists of
 ``tests/cases/scan_bad.py`` (two chains crossed, one chain cut) and ``tests/cases/reset_bad.py``.
 
+Register file across core resets
+--------------------------------
+
+``tb/spce_regs_reset_tb.sv`` joins ``spce_apb``, ``spce_regs``, the lambda macro and both reset synchronizers as the top
+level does, and cuts accesses with ``rst_n`` pulses of the minimum length. It runs ``make regs-reset-sim`` on the base
+RTL and ``make regs-reset-sim-eco`` on the revision's (CI runs the first, ``make signoff`` both). The fall of ``rst_n``
+is stepped by 20 ps from before the setup cycle to after completion, at 34 phases of ``pclk`` against ``clk``, for a
+read of ``ID``, a read of a ``LAMBDA`` entry and a write to it, and a write is also cut in each core cycle around the one
+in which it is pending, with and without job reads of the table ahead of it. The bench fails when:
+
+- the core's read data or error flag changes while the request is high and the APB side's synchronizer shows the
+  acknowledge;
+- a read completes with anything but its data and no ``apb_pslverr``, or zero with ``apb_pslverr``;
+- an APB access reaches the lambda macro while the core is in reset;
+- a ``LAMBDA`` write that completes with ``apb_pslverr`` changed the entry without having been acknowledged before the
+  reset, or one that completes without it left the entry unchanged;
+- an access does not complete, or an uncut one takes other than six ``pclk`` cycles.
+
+It prints the boundary of the reset table in the interface document (section Transfers between the clocks) as it finds
+it, for reads and writes, and ends with ``regs_reset: 0 faults ... PASS``. On the register file as it was before the
+core side was held in reset, the first check fired 51,000 times and a lambda entry was written inside the reset 1,292
+times.
+
 Coverage
 --------
 

@@ -134,12 +134,12 @@ for {set i 0} {$i < 10} {incr i} {
   set addr_n($i) [q_n "u_regs.addr_q\[$i\]"]
 }
 
-# Word 8: addr_q[3] alone of the ten bits is set
+# Word 8: addr_q[3] alone of the ten bits is set. The access is performed out of reset only, as every other one.
 cell eco_word_high AND5x1 regs A $addr_n(9) B $addr_n(8) C $addr_n(7) D $addr_n(6) E $addr_n(5) Y word_high
 cell eco_word_low AND4x1 regs A $addr_n(4) B $addr_n(2) C $addr_n(1) D $addr_n(0) Y word_low
 cell eco_word_pending NOR2x1 regs A $pending_n B $addr_n(3) Y word_pending
-cell eco_height_access AND3x1 regs A word_pending B word_high C word_low Y height_access
-cell eco_height_access_n NAND3x1 regs A word_pending B word_high C word_low Y height_access_n
+cell eco_height_access AND4x1 regs A word_pending B word_high C word_low D $rst_n Y height_access
+cell eco_height_access_n NAND4xp75 regs A word_pending B word_high C word_low D $rst_n Y height_access_n
 cell eco_height_write_n OR3x4 regs A height_access_n B $write_n C $rst Y height_write_n
 
 # Write strobe two cycles after the write, and the hold that job control puts on acceptance in both cycles

@@ -1,6 +1,6 @@
 diff -ruN base/rtl/spce.sv src/rtl/spce.sv
---- base/rtl/spce.sv	2026-12-26 21:00:38.470030856 +0000
-+++ src/rtl/spce.sv	2026-12-26 21:01:03.678328080 +0000
+--- base/rtl/spce.sv	2026-12-27 17:17:20.073635067 +0000
++++ src/rtl/spce.sv	2026-12-27 17:17:20.069368116 +0000
 @@ -81,6 +81,7 @@
    logic [2:0]         rnd_block_x;
    logic [2:0]         rnd_block_y;
@@ -57,8 +57,8 @@ diff -ruN base/rtl/spce.sv src/rtl/spce.sv
  
  endmodule
 diff -ruN base/rtl/spce_job_ctrl.sv src/rtl/spce_job_ctrl.sv
---- base/rtl/spce_job_ctrl.sv	2026-12-26 21:00:38.470796342 +0000
-+++ src/rtl/spce_job_ctrl.sv	2026-12-26 21:36:15.019161106 +0000
+--- base/rtl/spce_job_ctrl.sv	2026-12-27 17:17:20.075134144 +0000
++++ src/rtl/spce_job_ctrl.sv	2026-12-27 17:17:20.069691131 +0000
 @@ -16,6 +16,8 @@
  
    // Register file
@@ -185,9 +185,9 @@ diff -ruN base/rtl/spce_job_ctrl.sv src/rtl/spce_job_ctrl.sv
    wire next_valid = accept_next || (next_round && !next_takes_job && occupied[next_slot]);
    wire next_last = next_index == 2'(ROUNDS - 1);
 diff -ruN base/rtl/spce_regs.sv src/rtl/spce_regs.sv
---- base/rtl/spce_regs.sv	2026-12-26 21:00:38.470969296 +0000
-+++ src/rtl/spce_regs.sv	2026-12-26 21:27:51.012093585 +0000
-@@ -35,7 +35,12 @@
+--- base/rtl/spce_regs.sv	2026-12-27 17:17:20.075792958 +0000
++++ src/rtl/spce_regs.sv	2026-12-27 17:17:20.084575905 +0000
+@@ -36,7 +36,12 @@
    output logic [7:0]  k_sse,
    output logic [15:0] k_ssim,
    output logic [19:0] c1,
@@ -201,15 +201,15 @@ diff -ruN base/rtl/spce_regs.sv src/rtl/spce_regs.sv
  );
  
    localparam logic [31:0] IDENTITY = 32'h53504345;
-@@ -72,6 +77,7 @@
+@@ -73,6 +78,7 @@
    logic [19:0] c1_q;
    logic [23:0] c2_q;
    logic [31:0] results_q;
 +  logic [12:0] height_q;
  
    wire is_table = addr_q[9:6] == 4'b0100;
-   wire table_go = pending && is_table && !lambda_read;
-@@ -101,11 +107,14 @@
+   wire table_go = pending && is_table && !lambda_read && !rst;
+@@ -102,11 +108,14 @@
        10'd5: reg_rdata = {16'd0, k_ssim_q};
        10'd6: reg_rdata = {12'd0, c1_q};
        10'd7: reg_rdata = {8'd0, c2_q};
@@ -225,7 +225,7 @@ diff -ruN base/rtl/spce_regs.sv src/rtl/spce_regs.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -127,6 +136,33 @@
+@@ -128,6 +137,33 @@
  
    assign job_enable = ctrl_q;
  
@@ -260,8 +260,8 @@ diff -ruN base/rtl/spce_regs.sv src/rtl/spce_regs.sv
      if (rst) begin
        results_q <= 32'd0;
 diff -ruN base/rtl/spce_window_addr.sv src/rtl/spce_window_addr.sv
---- base/rtl/spce_window_addr.sv	2026-12-26 21:00:38.471261304 +0000
-+++ src/rtl/spce_window_addr.sv	2026-12-26 21:00:38.491371349 +0000
+--- base/rtl/spce_window_addr.sv	2026-12-27 17:17:20.076994988 +0000
++++ src/rtl/spce_window_addr.sv	2026-12-27 17:17:20.070280885 +0000
 @@ -1,7 +1,8 @@
  // Window line addresses and row select for each round.
  // Line k of the round's window is read at step 3k (steps 0 to 15 after the round start), and two steps later the row

@@ -1,9 +1,10 @@
 // Register file, core side.
 // An APB request arrives as a level with its address, write flag and data held stable, so only the request is
 // synchronized. The core copies the request, performs it and raises the acknowledge with the read data and error flag,
-// which it holds until the request falls. A request that is already high when the core leaves reset is answered with
-// an error and not performed. The jobs read the lambda macro too. A job's read goes first, and an APB access to the
-// table waits for a free cycle.
+// which it holds until the request falls. While the core is in reset it takes no request and performs none, and the
+// read data and error flag hold still, since the APB side may still be taking them. A request that is already high when
+// the core leaves reset is answered with an error and not performed. The jobs read the lambda macro too. A job's read
+// goes first, and an APB access to the table waits for a free cycle.
 module spce_regs (
   input  logic        clk,
   input  logic        rst,
@@ -55,7 +56,7 @@ module spce_regs (
     .data_out (req_sync)
   );
 
-  wire take = req_sync && !apb_ack && !pending && !table_read;
+  wire take = req_sync && !apb_ack && !pending && !table_read && !rst;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -74,8 +75,8 @@ module spce_regs (
   logic [31:0] results_q;
 
   wire is_table = addr_q[9:6] == 4'b0100;
-  wire table_go = pending && is_table && !lambda_read;
-  wire reg_go = pending && !is_table;
+  wire table_go = pending && is_table && !lambda_read && !rst;
+  wire reg_go = pending && !is_table && !rst;
 
   logic        reg_error;
   logic [31:0] reg_rdata;
@@ -196,7 +197,9 @@ module spce_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (take && !seen_low) begin
+    if (rst) begin
+      // held
+    end else if (take && !seen_low) begin
       apb_err <= 1'b1;
       apb_rdata <= 32'd0;
     end else if (reg_go) begin

@@ -79,7 +79,7 @@ reason = "the core's acknowledge, a level into pclk through u_apb.u_ack_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.apb_rdata", "u_regs.apb_err"]
-reason = "held while the acknowledge is high, and taken in pclk only once the synchronised acknowledge is seen"
+reason = "held while the acknowledge is high and while the core is in reset, and taken in pclk only once the synchronised acknowledge is seen"
 
 # Macros, with behavioural models written for the project
 [[macro]]
