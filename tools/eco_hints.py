@@ -5,10 +5,10 @@ The revision's layout netlist is the base layout's with the change added cell by
 synthesis's structure everywhere but in the change. gatesyn's inner stages (--stages) guide eqcheck from the RTL to a
 netlist of the same synthesis; the base's stages lack the change, and the patched RTL's own synthesis builds the
 arithmetic of the unchanged datapath differently. This script writes the middle netlists that hints.lec names as the
-base synthesis's, with the cones of the registers that the two syntheses build differently taken from the revision's
-synthesis, except in the units named to keep, whose RTL the change leaves alone. The ladder is the revision's, with
-the base's instance names for the registers that the base has. eqcheck believes nothing in the hints: a wrong splice
-can only leave the proof open.
+base synthesis's, with the cones of the register and macro inputs that the two syntheses build differently taken from
+the revision's synthesis, except in the units named to keep, whose RTL the change leaves alone. The ladder is the
+revision's, with the base's instance names for the registers that the base has. eqcheck believes nothing in the hints:
+a wrong splice can only leave the proof open.
 
 Usage: eco_hints.py BASE_STAGES REVISION_STAGES OUT_DIR KEEP_UNITS
   KEEP_UNITS: comma-separated first name parts of registers and macros (such as u_cost) whose cones stay as the base
@@ -420,16 +420,22 @@ def splice(base_path, eco_path, out_path, keep_units):
     take = set()
     for key, bits in se.items():
         if key not in sb:
+            if key[0] != "reg":
+                raise SystemExit(f"eco_hints: {key} is new and is no register input")
             take.add(key)
             continue
         if tuple(he.hash(b) for b in bits) != tuple(hb.hash(b) for b in sb[key]):
             if unit(key) in keep_units:
                 continue
-            if key[0] != "reg":
-                raise SystemExit(f"eco_hints: {key} differs and is no register input")
+            if key[0] == "out":
+                raise SystemExit(f"eco_hints: {key} differs and is no register or macro input")
             take.add(key)
-    registers = sorted({key[1] for key in take}, key=str)
-    print(f"eco_hints: {len(take)} inputs of {len(registers)} registers from the revision;",
+    registers = sorted({key[1] for key in take if key[0] == "reg"}, key=str)
+    boxes = {}
+    for key in take:
+        if key[0] == "box":
+            boxes.setdefault(key[1], set()).add(key[2])
+    print(f"eco_hints: {len(take)} inputs of {len(registers)} registers and {len(boxes)} macros from the revision;",
           Counter(unit(k) for k in take), file=sys.stdout)
 
     # The revision's register cells by their Q bit
@@ -480,6 +486,9 @@ def splice(base_path, eco_path, out_path, keep_units):
         for port, bits in eco.cells[eco_reg[q]][2].items():
             if port != "Q":
                 stack.extend(bits)
+    for inst, ports in boxes.items():
+        for port in ports:
+            stack.extend(eco.cells[inst][2][port])
     while stack:
         bit = stack.pop()
         if bit in seen_bits or bit[0] == "const":
@@ -552,6 +561,22 @@ def splice(base_path, eco_path, out_path, keep_units):
         else:
             new_regs.append(text)
 
+    # Macros and clock gates with the revision's cones on the pins that differ
+    for inst, ports in boxes.items():
+        ctype, params, pins = base.cells[inst]
+        eco_pins = eco.cells[inst][2]
+        conns = []
+        for port, bits in pins.items():
+            if port in ports:
+                wiring = render_bits(eco_pins[port])
+            elif len(bits) == 1:
+                wiring = render_bit(bits[0])
+            else:
+                wiring = "{ " + ", ".join(render_bit(b) for b in bits) + " }" if bits else ""
+            conns.append(".%s(%s)" % (port, wiring))
+        ptext = " #(%s)" % params_text(params) if params else ""
+        replaced[inst] = "  %s%s %s (%s);" % (render_name(ctype).rstrip(), ptext, render_name(inst), ",".join(conns))
+
     # Declarations: renamed bits and the new registers' wires
     decls = ["  wire %s;" % render_name(new[0]) for new in sorted(set(renamed.values()))]
     new_wires = sorted({q[0] for q in registers if q not in base_reg})
@@ -564,7 +589,8 @@ def splice(base_path, eco_path, out_path, keep_units):
     text = open(base_path).read()
     out = []
     done = set()
-    cell_line = re.compile(r"^  \\\$dffe? +#\(.*?\) +(\S+) +\(")
+    cell_line = re.compile(r"^  (?:\\\$dffe? +#\(.*?\)|%s) +(\S+) +\(" % "|".join(
+        sorted(LEAF_TYPES - {"$dff", "$dffe"})))
     body_start = text.index(";", text.index("module ")) + 1
     head, body = text[:body_start], text[body_start:]
     out.append(head)
@@ -583,10 +609,11 @@ def splice(base_path, eco_path, out_path, keep_units):
         out.append(line + "\n")
     missing = set(replaced) - done
     if missing:
-        raise SystemExit(f"eco_hints: register lines not found: {sorted(missing)[:5]}")
+        raise SystemExit(f"eco_hints: register or macro lines not found: {sorted(missing)[:5]}")
     with open(out_path, "w") as f:
         f.write("".join(out).rstrip("\n") + "\n")
-    print(f"eco_hints: {len(lines)} statements, {len(replaced)} registers replaced, {len(new_regs)} added, "
+    print(f"eco_hints: {len(lines)} statements, {len(replaced) - len(boxes)} registers and {len(boxes)} macros "
+          f"rewired, {len(new_regs)} registers added, "
           f"{len(renamed)} nets renamed", file=sys.stdout)
 
 
