@@ -18,10 +18,11 @@ set edit {
   # on the flow's extraction, and sign-off extracts on its own, so the repair keeps a margin.
   repair_timing -setup -setup_margin 10 -sequence {size vt_swap} -skip_last_gasp
 
-  # The recovered base leaves the repair ends a few picoseconds short of its margin, where it stops for cost, so the
-  # cells on those paths go to faster threshold voltages.
+  # The repair stops for cost a few picoseconds short of its margin, and the base's own paths stand at the closing
+  # stage's margin. Cells on paths under that margin go to faster threshold voltages; taking the whole base to the
+  # repair's margin swapped 2,124 cells where 223 serve, for 0.23 mW more on the workload.
   source [file join [file dirname [info script]] faster_paths.tcl]
-  faster_paths 10 4
+  faster_paths $close_setup_margin 4
 
   # Hold, endpoint by endpoint
   # The new registers join their chains right behind a neighbour, so their scan inputs come a short wire after its
