@@ -171,19 +171,58 @@ the paired check can't decide on the whole design. Its run with registers free h
 stopped, so the check with registers free was not seen to fail on a lane 2 table change, and the make target's expectation for
 the control is still unconfirmed.
 
-What remains
-------------
+Rerun on release 1.3's synthesis
+--------------------------------
 
-Mutants 26 and 27 are equivalent, so sign-off's count of 25 of 30 in all modules counts two mutants that no test can
-catch. Sign-off's own proof of each survivor (a short ABC run on the whole design) did not decide them, and the draw
-and sign-off's count are left as they are. Mutant 101 stays a listed miss: the only input seen to show it is an APB3
-violation together with a core clock far below its specified rate (40 ns in the bench). The checker's verdict on 101
-and the control's failure with registers free were not obtained, so ``make mutant-proofs`` fails until both have
-run to their end (exit 1 is expected for each).
+``make mutant-proofs THREADS=4`` ran again on the revision's RTL of commit ``12a6663`` (the register file's core side
+held in reset) with release 1.3's synthesis, every proof to its own end within the 30-minute budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - cells
+     - exit
+     - outcome
+     - wall time
+   * - 26
+     - 112,131
+     - 0
+     - equivalent, certificate checked
+     - 51 s
+   * - 27
+     - 112,131
+     - 0
+     - equivalent, certificate checked
+     - 51 s
+   * - 101
+     - 111,443
+     - 1
+     - not equivalent: a difference at the lambda macro's address pin
+     - 247 s
+   * - control
+     - 111,644
+     - 2
+     - no answer: no relation between the registers was found
+     - 570 s
+
+The checker now decides mutant 101. It takes no order of input values, so the bus may change while the request is
+up, and the difference reaches the lambda macro's address pin. The control ended undecided on its own, well inside its budget, so the check with
+registers free is still not seen to fail on a change of a lane 2 table, and the target fails on it:
 
 .. code-block:: text
 
     ok   mutant 26, replace: exit 0
     ok   mutant 27, replace: exit 0
-    FAIL mutant 101, replace: exit 143, expected 1
-    FAIL mutant control, replace: exit 143, expected 1
+    ok   mutant 101, replace: exit 1
+    FAIL mutant control, replace: exit 2, expected 1
+
+What remains
+------------
+
+Mutants 26 and 27 are equivalent, so sign-off's count of 25 of 30 in all modules counts two mutants that no test can
+catch. Sign-off's own proof of each survivor (a short ABC run on the whole design) did not decide them, and the draw
+and sign-off's count are left as they are. Mutant 101 differs from the revision at a port of the lambda macro, and
+the only input seen to show it at a port of the block is an APB3 violation together with a core clock far below its
+specified rate (40 ns in the bench), so it stays a listed miss. The control stays a listed miss of the method:
+``make mutant-proofs`` fails until the check is seen to find a difference of that kind.
