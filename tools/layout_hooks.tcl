@@ -1,9 +1,12 @@
 # laypnr settings and reports for flow/ and scripts/check_layout.tcl, sourced through SPCE_LAYOUT_HOOKS
 
 # Repair: high effort at placement, and setup repair past an end that is out of reach
+# Power is priced at 1% of area for 1% of power, with the registers' clock pins at their clocks, so that placement
+# lines registers up for their leaves and repair stops taking registers to SLVT and drive 4 for a few picoseconds.
 if {$stage in {place cts route close eco}} {
   set_effort [expr {$stage eq "place" ? "high" : "normal"}]
   set_opt_config -close_reachable 1
+  set_opt_config -area_per_power 1
 }
 if {$stage eq "place"} {
   set_opt_config -keep_port_buffers 1
