@@ -70,59 +70,59 @@ bound what the chip sees inside the block. These are the figures to balance agai
    * - ``clk``
      - SS
      - base
-     - 254.9
+     - 244.9
+     - 262.9
+     - 278.3
+     - 33.4
+   * - ``clk``
+     - SS
+     - row clamping
+     - 244.9
      - 263.1
-     - 287.7
-     - 32.8
-   * - ``clk``
-     - SS
-     - row clamping
-     - 254.9
-     - 263.2
-     - 287.7
-     - 32.8
+     - 278.4
+     - 33.4
    * - ``clk``
      - FF
      - base
-     - 167.1
-     - 177.4
-     - 194.6
-     - 27.5
+     - 163.4
+     - 176.6
+     - 190.6
+     - 27.2
    * - ``clk``
      - FF
      - row clamping
-     - 167.1
-     - 177.5
-     - 194.6
+     - 163.2
+     - 176.7
+     - 190.7
      - 27.5
    * - ``pclk``
      - SS
      - base
-     - 116.0
-     - 118.6
-     - 119.5
-     - 3.5
+     - 102.1
+     - 125.0
+     - 125.9
+     - 23.8
    * - ``pclk``
      - SS
      - row clamping
-     - 116.1
-     - 118.8
-     - 119.6
-     - 3.6
+     - 102.5
+     - 125.6
+     - 126.6
+     - 24.1
    * - ``pclk``
      - FF
      - base
-     - 78.9
-     - 81.3
-     - 82.8
-     - 3.9
+     - 71.1
+     - 86.9
+     - 87.8
+     - 16.7
    * - ``pclk``
      - FF
      - row clamping
-     - 78.9
-     - 81.4
-     - 83.1
-     - 4.2
+     - 71.3
+     - 87.3
+     - 88.3
+     - 17.0
 
 The clock gates pass the clock in both modes, so the tree is the same. ``make check-clock`` also prints, for
 information, the worst port slack counted from the pins with no outside latency. A chip that balanced against the pin
@@ -184,7 +184,7 @@ The port budgets count from the register nearest the mean clock arrival, and sig
 arrival in setup and its early one in hold, for inputs and outputs alike. A chip that clocks its interface registers
 one mean insertion after the block's clock pin (section Clocks), under its own on-chip variation, sees about the same.
 
-.. list-table:: Sign-off's reference arrivals, base, run H (ps)
+.. list-table:: Sign-off's reference arrivals, base, run K (ps)
    :header-rows: 1
 
    * - clock
@@ -194,24 +194,24 @@ one mean insertion after the block's clock pin (section Clocks), under its own o
      - late
    * - ``clk``
      - SS
-     - 240.0
-     - 259.8
-     - 279.6
+     - 241.7
+     - 261.8
+     - 281.7
    * - ``clk``
      - FF
-     - 163.8
-     - 176.6
-     - 189.5
+     - 165.4
+     - 177.7
+     - 190.1
    * - ``pclk``
      - SS
-     - 111.2
-     - 119.8
-     - 128.4
+     - 116.9
+     - 126.3
+     - 135.7
    * - ``pclk``
      - FF
-     - 77.0
-     - 82.7
-     - 88.4
+     - 82.6
+     - 88.9
+     - 95.3
 
 ``make check-views`` and ``make check-views-eco`` judge the models against sign-off. Each model is timed as the chip
 will time it, in a test top with a BUFx2 on every input, a BUFx4 on each clock and 4 fF on every output, and with the
@@ -220,47 +220,45 @@ compared with sign-off's own. Sign-off lists each end with its worst start only,
 worse start is missing from its list (45 inputs at SS, mostly APB setup), and the session that wrote the model gives
 that input's slack. The layout tool's timer in that session is never more than 0.2 ps better off than sign-off on the
 same extraction, though on some cells it is a few ps slower. A model more than 10 ps optimistic on any port fails. On
-run H every port of both revisions is within 1.3 ps on the optimistic side (run G: 2.0 ps). The revision's rows of the
-job port are release 1.2's layout; its other rows are release 1.1's, and release 1.2's comparison found none of its
-2,436 arcs over the bar and none more than 1.3 ps optimistic:
+run K every port of both revisions is within 1.3 ps on the optimistic side, none of the 2,380 arcs of the base and the
+2,436 of the revision over the bar:
 
-.. csv-table:: Models against sign-off, run H (ps; model's slack less sign-off's, positive if optimistic)
+.. csv-table:: Models against sign-off, run K (ps; model's slack less sign-off's, positive if optimistic)
    :header: "interface", "corner", "revision", "ports", "worst port", "model", "sign-off", "difference", "least"
 
-   "job in", "SS", "base", 52, "``job_valid`` setup", 164.2, 163.7, 0.5, "−0.7 (``job_data[42]`` hold)"
-   "job in", "SS", "row clamping", 66, "``job_data[52]`` setup", 182.5, 181.9, 0.5, "−0.7 (``job_data[42]`` hold)"
-   "job in", "FF", "base", 52, "``job_data[47]`` setup", 259.5, 259.2, 0.3, "−0.2 (``job_data[11]`` hold)"
-   "job in", "FF", "row clamping", 66, "``job_data[51]`` setup", 272, 233.1, 232.8, "−0.2 (``job_data[10]`` hold)"
-   "reference fill", "SS", "base", 258, "``ref_data[172]`` hold", 84.9, 84.4, 0.5, "−0.2 (``ref_ready`` setup)"
-   "reference fill", "SS", "row clamping", 258, "``ref_data[176]`` hold", 84.6, 84.1, 0.5, "−0.2 (``ref_ready`` setup)"
-   "reference fill", "FF", "base", 258, "``ref_data[183]`` hold", 28.7, 28.4, 0.3, "−0.2 (``ref_ready`` setup)"
-   "reference fill", "FF", "row clamping", 258, "``ref_data[183]`` hold", 28.8, 28.5, 0.3, "−0.1 (``ref_ready`` setup)"
-   "source fill", "SS", "base", 130, "``src_data[94]`` hold", 83.1, 81.8, 1.3, "−4.8 (``src_valid`` setup)"
-   "source fill", "SS", "row clamping", 130, "``src_data[94]`` hold", 83.2, 81.9, 1.3, "−4.8 (``src_valid`` setup)"
-   "source fill", "FF", "base", 130, "``src_data[94]`` hold", 23.3, 22.3, 1.0, "−3.1 (``src_valid`` setup)"
-   "source fill", "FF", "row clamping", 130, "``src_data[94]`` hold", 23.3, 22.4, 1.0, "−3.1 (``src_valid`` setup)"
-   "result out", "SS", "base", 84, "``res_ready`` hold", 69.1, 68.9, 0.3, "−10.7 (``res_ready`` setup)"
-   "result out", "SS", "row clamping", 84, "``res_ready`` hold", 69.3, 69.0, 0.3, "−10.7 (``res_ready`` setup)"
-   "result out", "FF", "base", 84, "``res_data[62]`` hold", 82.7, 82.6, 0.2, "−3.9 (``res_ready`` setup)"
-   "result out", "FF", "row clamping", 84, "``res_data[62]`` hold", 82.7, 82.5, 0.2, "−3.9 (``res_ready`` setup)"
-   "APB3", "SS", "base", 71, "``apb_pwdata[5]`` setup", 4446.1, 4445.5, 0.7, "−0.5 (``apb_paddr[2]`` hold)"
-   "APB3", "SS", "row clamping", 71, "``apb_pwdata[5]`` setup", 4446.0, 4445.4, 0.7, "−0.5 (``apb_paddr[2]`` hold)"
-   "APB3", "FF", "base", 71, "``apb_pwrite`` setup", 4556.6, 4556.2, 0.4, "−0.3 (``apb_paddr[10]`` hold)"
-   "APB3", "FF", "row clamping", 71, "``apb_pwrite`` setup", 4556.6, 4556.2, 0.4, "−0.3 (``apb_paddr[10]`` hold)"
+   "job in", "SS", "base", 52, "``job_data[49]`` setup", 93.6, 93.0, 0.6, "−2.0 (``job_data[8]`` hold)"
+   "job in", "SS", "row clamping", 66, "``job_data[51]`` setup", 186.2, 185.5, 0.7, "−2.0 (``job_data[8]`` hold)"
+   "job in", "FF", "base", 52, "``job_data[44]`` setup", 243.3, 243.0, 0.3, "−1.9 (``job_data[14]`` hold)"
+   "job in", "FF", "row clamping", 66, "``job_data[63]`` hold", 48.1, 47.8, 0.3, "−1.8 (``job_data[14]`` hold)"
+   "reference fill", "SS", "base", 258, "``ref_valid`` setup", 25.1, 24.6, 0.4, "−0.4 (``ref_ready`` setup)"
+   "reference fill", "SS", "row clamping", 258, "``ref_data[102]`` setup", 76.8, 76.4, 0.5, "−0.5 (``ref_ready`` setup)"
+   "reference fill", "FF", "base", 258, "``ref_valid`` setup", 153.0, 152.7, 0.3, "−0.1 (``ref_ready`` setup)"
+   "reference fill", "FF", "row clamping", 258, "``ref_valid`` setup", 152.7, 152.4, 0.2, "−0.4 (``ref_ready`` setup)"
+   "source fill", "SS", "base", 130, "``src_data[88]`` hold", 85.3, 84.1, 1.3, "−5.5 (``src_valid`` hold)"
+   "source fill", "SS", "row clamping", 130, "``src_data[88]`` hold", 85.5, 84.2, 1.3, "−5.5 (``src_valid`` hold)"
+   "source fill", "FF", "base", 130, "``src_data[88]`` hold", 27.0, 25.9, 1.1, "−3.2 (``src_valid`` hold)"
+   "source fill", "FF", "row clamping", 130, "``src_data[88]`` hold", 26.3, 25.2, 1.1, "−3.2 (``src_valid`` hold)"
+   "result out", "SS", "base", 84, "``res_ready`` setup", 21.4, 21.0, 0.4, "−9.8 (``res_ready`` hold)"
+   "result out", "SS", "row clamping", 84, "``res_ready`` setup", 22.2, 21.8, 0.4, "−9.4 (``res_ready`` hold)"
+   "result out", "FF", "base", 84, "``res_ready`` setup", 193.9, 193.6, 0.2, "−2.8 (``res_ready`` hold)"
+   "result out", "FF", "row clamping", 84, "``res_ready`` setup", 193.1, 192.9, 0.2, "−3.2 (``res_ready`` hold)"
+   "APB3", "SS", "base", 71, "``apb_paddr[9]`` setup", 4415.2, 4414.6, 0.7, "−0.3 (``apb_paddr[10]`` hold)"
+   "APB3", "SS", "row clamping", 71, "``apb_paddr[9]`` setup", 4415.1, 4414.5, 0.7, "−0.3 (``apb_paddr[10]`` hold)"
+   "APB3", "FF", "base", 71, "``apb_paddr[9]`` hold", 68.0, 67.6, 0.4, "−0.5 (``apb_paddr[10]`` hold)"
+   "APB3", "FF", "row clamping", 71, "``apb_paddr[9]`` hold", 68.0, 67.5, 0.4, "−0.5 (``apb_paddr[10]`` hold)"
 
 What remains is listed here with its cause:
 
-- ``res_ready`` is 0.3 ps optimistic in hold (1.9 ps on run G). Its pin's wire is given to the model as a pin
-  capacitance, so the chip's driver sees that load in full and the model adds the wire's own delay on top. The
-  selector of run H stands beside the result pins and the wire is short. The model's arcs into the result clock gate's
-  enable are right: on run G, with the port's other ends turned off, it gave 100.7 ps of setup and 143.7 ps of hold
-  slack at that gate, and sign-off gave 99.0 and 142.0.
-- Some inputs are a few ps pessimistic (``src_valid`` 4.8 ps and ``res_ready`` 10.7 ps in setup at SS), where the
+- The most optimistic arcs are the hold arcs of ``src_data`` at SS (1.3 ps). A pin's wire is given to the model as a
+  pin capacitance, so the chip's driver sees that load in full and the model adds the wire's own delay on top. The
+  model's arcs into the result clock gate's enable are right: on run G, with the port's other ends turned off, it gave
+  100.7 ps of setup and 143.7 ps of hold slack at that gate, and sign-off gave 99.0 and 142.0.
+- Some inputs are a few ps pessimistic (``src_valid`` 5.5 ps and ``res_ready`` 9.8 ps in hold at SS), where the
   layout tool's timer, which writes the model, takes a cell's arc slower than sign-off does (on run G an AO331x1 on
   ``res_ready``'s path to the result queue took 46.0 ps against 42.2).
 - The row-clamping revision's one multicycle path starts and ends at registers inside the block, and no exception
   touches a port, so the chip's timing needs none for either revision. Its ``job_data[63:50]`` go into registers with
-  the budget of every job input and lie within 0.5 ps of sign-off (release 1.2).
+  the budget of every job input and lie within 0.7 ps of sign-off.
 
 Scan
 ----
@@ -276,27 +274,27 @@ asserted. ``make scan-sim`` and ``make scan-sim-eco`` trace and shift every chai
      - chain lengths
      - chains with an inversion from ``scan_in`` to ``scan_out``
    * - base
-     - 1,514 or 1,515 on ``clk``, 76 on ``pclk``
-     - 4, 9 and 14
+     - 1,495 to 1,534 on ``clk``, 76 on ``pclk``
+     - 0, 2, 5, 6, 7, 8, 9, 13 and 14
    * - row clamping
-     - as the base, except chains 2, 3, 5, 6, 7, 8, 12 and 13 (1,519, 1,515, 1,515, 1,520, 1,517, 1,518, 1,527 and
-       1,528)
-     - 2, 3, 4, 5, 7, 9, 12 and 14
+     - as the base, except chains 5, 6, 7, 8, 9, 11, 12, 13 and 14 (1,513, 1,523, 1,509, 1,517, 1,515, 1,508, 1,524,
+       1,524 and 1,519)
+     - 0, 2, 5, 6, 7, 8, 9 and 14
 
 Power
 -----
 
 VDD and VSS are straps on M9, 1.6 um wide, one pair every 10.8 um from the west edge of the core to the east edge. The
-chip grid should join every strap along its length. With the workload of the testbench the block takes about 226 mW at
-SS, of which 152 mW is in the SRAMs. Its own static drop, fed over all its M9 straps, is 1.39% on VDD and 1.67% on VSS
-(run H; 1.37% and 1.66% in the revision), at the top of the core and under the bank row, so the chip's grid may drop
-1.3% more before the 3% limit is reached.
+chip grid should join every strap along its length. With the workload of the testbench the block takes about 218 mW at
+SS, of which 152 mW is in the SRAMs. Its own static drop, fed over all its M9 straps, is 1.58% on VDD and 1.38% on VSS
+(run K; 1.53% and 1.37% in the revision), at the top of the core under the bank row, so the chip's grid may drop
+1.4% more before the 3% limit is reached.
 
 Revisions
 ---------
 
 The row-clamping revision adds the ``HEIGHT`` register and the clamp of the interface document (section Row clamping)
-and is otherwise the base. Its layout is run H's with 181 cells added and none moved (sign-off's ``frozen`` and
+and is otherwise the base. Its layout is run K's with 191 cells added and 10 moved (sign-off's ``frozen`` and
 ``goals`` figures). The outline, pins, macros, power grid and clock tree are the base's, so the LEF, the pin
 positions and the clock figures above hold for both, and a chip that has placed the base takes the revision unchanged.
 What differs for the chip:
@@ -306,8 +304,8 @@ What differs for the chip:
   and fourth cycles after the core performs a write to ``HEIGHT``. ``job_ready`` stays a one-cycle pulse, and a
   sustained workload runs at the base's cycles a job (interface document, sections Job acceptance and Row clamping).
 - ``HEIGHT`` at 0x020 reads and writes in the revision, at any time, and gives an error in the base.
-- Chains 2, 3, 5, 6, 7, 8, 12 and 13 are 5, 1, 1, 6, 3, 4, 13 and 14 registers longer, and chains 2, 3, 5, 7 and 12
-  gain an inversion.
+- Chains 5, 6, 7, 8, 9, 11, 12, 13 and 14 are 4, 4, 4, 6, 2, 6, 12, 7 and 2 registers longer, and chain 13 loses
+  its inversion.
 
 Pins and channels
 -----------------

@@ -133,10 +133,18 @@ unchecked. The table lists the records in the order in which they were made.
      - equivalence
      - seed 7's survivors 26, 27 and 101 on the revision, by the equivalence checker
      - 26 and 27 equivalent to the revision; 101 undecided by the checker and shown only by an APB3 violation at a
-       core clock of 40 ns
+       core clock of 40 ns; on the register file repair's synthesis 101 is shown different by the checker and the
+       control stays undecided
+   * - ``register_reset_run_k.rst``
+     - RTL, bench, every layout stage, sign-off
+     - the register file held in a core reset, its bench, and the layout again (runs J and K) with power over and
+       then under the goals
+     - the bench fails the old register file with 54,740 faults and passes the new one; run J 219.23 mW against the
+       219.0 mW goal, run K 217.62 mW with the repairs pricing power
 
-``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run H's sign-off run,
-those of ``spce_eco`` from the revision's on run H, and later runs are held to its figures. It is not edited by hand.
+``signoff.csv`` is written by the sign-off command with ``--record``: the rows of ``spce`` from run K's whole sign-off
+run, those of ``spce_eco`` from the revision's on run K, and later runs are held to its figures. It is not edited by
+hand.
 
 Flow runs
 ---------
@@ -227,6 +235,30 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - 24 gcell edges over the adjusted capacity, all with free tracks; 10 after the repair
      - 0
      - 33,891
+   * - run I, power and area recovery, commit ``1cb2b7f`` (rebuilt from that commit for run J's comparison)
+     - final
+     - +10.5 (sign-off)
+     - 0
+     - 4.7 (sign-off)
+     - 15 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 31,145
+   * - run J, the register file repair with run I's flow, commit ``12a6663``
+     - final
+     - +12.1 (sign-off's slack check alone)
+     - 0
+     - 5.0 (sign-off's slack check alone)
+     - not recorded
+     - 0
+     - not recorded
+   * - run K, the repairs pricing power, commit ``3544f5a``
+     - final
+     - +8.5 (sign-off)
+     - 0
+     - 6.4 (sign-off)
+     - 15 gcell edges over the adjusted capacity, all with free tracks; 9 after the repair
+     - 0
+     - 31,177
    * - ``release_1_2.rst``
      - release
      - ``make signoff`` from a clean clone of commit ``9f667fb``

@@ -10,63 +10,65 @@ pads pictures, as an ECO on the routed base.
 
 ![Routed layout, cells coloured by unit](doc/images/layout.png)
 
-The picture is run I, the base of release 1.3 (in progress): the 16 window banks along the north edge with the filter banks and the
-reference buffer's registers in their channels, the source CTU and sums macros in the west with the source loader, the
-lanes in the middle, and the cost unit and selector in the east band beside the lambda macro and the result pins. The
-two outlined regions of the floorplan hold their units: the east band, and the window address generator's region under
-the middle of the bank row, whose upper part is the room for the row-clamping change (the floorplan document, section
-Regions). `doc/images/layout_eco.png` shows the revision on run I, with the 191 cells that it adds in red: in
-that room, beside the register file in the south-east, beside `hold_valid` in job control, and at the job pins in the
-south-west.
+The picture is run K, the base after the register file repair: the 16 window banks along the north edge with the filter
+banks and the reference buffer's registers in their channels, the source CTU and sums macros in the west with the
+source loader, the lanes in the middle, and the cost unit and selector in the east band beside the lambda macro and the
+result pins. The two outlined regions of the floorplan hold their units: the east band, and the window address
+generator's region under the middle of the bank row, whose upper part is the room for the row-clamping change (the
+floorplan document, section Regions). `doc/images/layout_eco.png` shows the revision on run K, with the 191 cells that
+it adds in red: in that room, beside the register file in the south-east, beside `hold_valid` in job control, and at
+the job pins in the south-west.
 
 Release 1.3 (in progress)
 -------------------------
 
-Release 1.3 recovers power and standard-cell area on both revisions, on the same RTL, outline, macros, pins and power
-grid, with setup at the slow corner kept at +10 ps or better. Its goals are in the limits: at most 219.0 mW and
-20,220 um2 on the base, 218.7 mW and 20,260 um2 on the revision. The base is laid out again as run I
-(`runs/power_area_recovery.rst`):
+Release 1.3 recovers power and standard-cell area on both revisions, on the same outline, macros, pins and power grid.
+Its goals are in the limits: at most 219.0 mW and 20,220 um2 on the base, 218.7 mW and 20,260 um2 on the revision
+(`runs/power_area_recovery.rst`). Since run I it also carries one RTL repair, in both revisions:
 
-- Scan chains are stitched again once the clock tree stands, each chain taking whole leaves of its strip in bands of
-  fast-corner arrival and ending at its pins, so scan links need 275 hold cells where run H had 7,629.
-- Hold is repaired to 5 ps over the constraints' uncertainty (run H: 10 ps), with the kit's hold cells, and synthesis
-  takes the kit's small drive strengths. Only the registers without a scan twin and the one with asynchronous set and
-  reset stay excluded, each with its reason in the flow's settings.
-- The closing stage steps cells with setup slack up one threshold voltage and registers down to drive 1, and takes back
-  any change that leaves a path under 10 ps or a net over its slew limit. A trim stage then takes the few paths that
-  routing left under 7 ps to faster threshold voltages of the same cells, with no wire changed.
-- The revision's repair does the same on its own paths after sizing, and its ECO adds 191 cells on run I.
+- The register file's core side takes no request and performs none while the core is in reset, and holds its read data
+  and error flag, which the APB side may still be taking. The interface document's reset table now gives the boundary
+  exactly: an access completes with `apb_pslverr` when `rst_n` is low at the `pclk` edge three periods before the edge
+  at which `apb_pready` is sampled high. The bench `tb/spce_regs_reset_tb.sv` (`make regs-reset-sim`,
+  `make regs-reset-sim-eco`) checks it across every phase of the two clocks and fails on the old register file
+  (`runs/register_reset_run_k.rst`).
+- Scan chains are stitched again once the clock tree stands, by clock leaf in bands of fast-corner arrival, and hold is
+  repaired to 5 ps over the constraints' uncertainty with the kit's hold cells. Synthesis takes the kit's small drive
+  strengths.
+- The closing stage recovers threshold voltage and size on paths with slack, and a trim stage takes the few paths that
+  routing left under 7 ps to faster threshold voltages of the same cells. The revision's repair does the same on the
+  paths under that margin.
+- The layout tool's repairs price power at 1% of area for 1% of power, with the registers' clock pins at their clocks.
+  With the repaired RTL's netlist the flow of run I gave 219.23 mW (run J), and pricing power brought it to 217.62 mW
+  (run K): placement lines registers up along their clock leaves, and repair no longer takes registers to SLVT and
+  drive 4 for a few picoseconds.
 
-Run I has 122,518 placed cells and 18,105 um2 of standard cells (run H: 135,316 and 20,851.7 um2), with no router
-violation; SLVT is 14.2% of the cells. Its figures from sign-off and the state of each check are in the table below.
-The release itself, a clean `make signoff` of its commit with both revisions signed off, has not been run yet, so
-release 1.2 (commit `9f667fb`) is the last released state.
+Run K (commit `3544f5a`) has 123,192 placed cells and 18,137.1 um2 of standard cells, with no router violation. The
+whole sign-off run of each revision with `--record` gives SIGNOFF PASS with the goals (28 checks on the base, 29 on the
+revision), and these figures:
 
-| figure | goal or target | run H (release 1.1) | run I | revision on run I |
+| figure | goal or target | run H (release 1.1) | run K | revision on run K |
 |---|---|---|---|---|
-| power on the workload | 219.0 mW (base), 218.7 mW (revision) | 225.8 mW | 217.73 mW | not yet measured |
-| standard-cell area | 20,220 um2 (base), 20,260 um2 (revision) | 20,851.7 um2 | 18,105.2 um2 | about 18,140 um2 (not yet measured by sign-off) |
-| placed cells | | 135,316 | 122,518 | 122,709 |
-| hold cells | | 10,630 (7,629 on scan links) | 2,114 (275 on scan links) | |
-| setup in func at SS | +10 ps or better | +10.4 ps | +10.5 ps (TT +109.7, FF +158.2; shift +395.0 at SS) | +10.0 ps on the flow's extraction |
-| hold at FF | 0 | +9.9 ps | +4.7 ps (SS +19.2, TT +11.1) | |
-| SLVT share | 25% | 14.6% | 14.2% | |
+| power on the workload | 219.0 mW (base), 218.7 mW (revision) | 225.8 mW | 217.62 mW | 217.26 mW |
+| standard-cell area | 20,220 um2 (base), 20,260 um2 (revision) | 20,851.7 um2 | 18,137.1 um2 | 18,171.4 um2 |
+| placed cells | | 135,316 | 123,192 | 123,383 |
+| hold cells | | 10,630 (7,629 on scan links) | 1,749 (373 on scan links, 236 at macro inputs) | |
+| setup in func | slack 0 | +10.4 ps at SS | +8.5 ps at SS, +108.6 at TT, +152.7 at FF; shift +393.5 at SS | +8.5 ps at SS, +109.5 at TT, +152.4 at FF; shift +391.0 at SS |
+| hold | slack 0 | +9.9 ps at FF | +6.4 ps at FF, +12.4 at TT, +20.3 at SS | +6.4 ps at FF, +12.4 at TT, +20.3 at SS |
+| SLVT share | 25% | 14.6% | 12.2% | |
+| IR drop, VDD and VSS | 3% each | 1.39% and 1.67% | 1.58% and 1.38% | 1.53% and 1.37% |
 | ECO cells added | 200 | | | 191 (187 and 4 repair buffers) |
 
-Run I's figures come from its whole sign-off run at commit `1cb2b7f` (SIGNOFF PASS, 28 checks, with `--record`; IR drop 1.61% on VDD and 1.31% on VSS, clock skew 28.9 ps, port-register skew 19.8 ps, clock slew 33.5 ps, mutants 30 of 30 and 18 of 20, 32.08 cycles a job), the revision's from its layout
-stages and own checks at the same commit; its whole sign-off run has not been made. What is still open for the
-release:
+Release 1.3 aimed at +10 ps of setup at SS in `func`. Run K keeps +8.5 ps, since a closing margin of 9 ps cost power
+and gave no more at sign-off (trial e3 in the run record). What is still open for the release:
 
-- The revision's equivalence (`make equivalence-eco`) ended undecided after its 30 minutes on run I's netlist (exit 2,
-  no relation found between the registers, with most of its hint stages unused); every other own check of the
-  revision passes on run I (`check-eco`, `check-layout-eco`, `check-clock-eco`, `scan-sim-eco`, `reset-sim-eco`,
-  `gate-sim-eco` 24 of 24, `clamp-mutants`).
-- The revision's whole sign-off run, the views of both revisions against sign-off, and the clean `make signoff` of the
-  release commit.
-- The start utilization on the frozen outline is 57.4% with the smaller netlist, against the 62% at which the outline
+- The clean `make signoff` of the release commit, with both revisions signed off and both final DEFs as signed off.
+  Until it has run, release 1.2 (commit `9f667fb`) is the last released state.
+- The start utilization on the frozen outline is 57.5% with the smaller netlist, against the 62% at which the outline
   was frozen (`signoff/pending`).
-- Seed 7's survivor 101 is undecided by the equivalence checker; a simulation shows it only with an APB3 violation at
-  a 40 ns core clock (`runs/mutants_seed7_proofs.rst`).
+- Seed 7's survivor 101 differs from the revision at the lambda macro's address pin, and only an APB3 violation at a
+  40 ns core clock shows it at a port. The control of `make mutant-proofs` stays undecided, so that target fails
+  (`runs/mutants_seed7_proofs.rst`).
 
 Release 1.2
 -----------
@@ -96,8 +98,8 @@ Release 1.2 is commit `9f667fb` (`runs/release_1_2.rst`). `make signoff THREADS=
 with an empty `build/` and `HOME`, rebuilt both revisions from the RTL to GDS and passed all 24 of its steps in
 3 h 53 min (14,004 s): SIGNOFF PASS for the base and for the row-clamping revision, with sign-off's record check holding both to
 `runs/signoff.csv`, and every own check passing and failing on its bad case. The base's final DEF came out bit for bit
-as run H's and the revision's as the one signed off for this release, so the table below holds for the release. Later
-commits add only the release's record and this paragraph.
+as run H's and the revision's as the one signed off for this release, so the figures of that record hold for the
+release.
 
 Release 1.1
 -----------
@@ -128,30 +130,31 @@ Release 1.0 is commit `5f77cb8` (`runs/release_1_0.rst`). To rebuild it, check o
 Targets and results
 -------------------
 
-The base's figures are those of run H's sign-off run (layout commit `bac6abc`, `runs/signoff_run_h.rst`), which
-release 1.1's `make signoff` run of commit `28a9eb4` gave again (`runs/release_1_1.rst`). The revision's are those of
-release 1.2's ECO of `eco/row_clamp.tcl` on run H, from its whole sign-off run with `--record` at commit `84a5313`
-(`runs/eco_row_clamp.rst`). Both are recorded in `runs/signoff.csv`. Figures are at the slow corner (SS, 0.63 V, 100 C) unless the row says
-otherwise, and every figure that involves the SRAMs is an estimate, because the fakeram macros have typical views only.
+The base's figures are those of run K's whole sign-off run (layout commit `3544f5a`, `runs/register_reset_run_k.rst`),
+and the revision's those of the ECO of `eco/row_clamp.tcl` on run K, from its whole sign-off run, both with `--record`
+at that commit and recorded in `runs/signoff.csv`. The clock figures come from `make check-clock` and
+`make check-clock-eco`. Figures are at the slow corner (SS, 0.63 V, 100 C) unless the row says otherwise, and every
+figure that involves the SRAMs is an estimate, because the fakeram macros have typical views only.
 
-| target | limit | base (run H) | row-clamping revision |
+| target | limit | base (run K) | row-clamping revision |
 |---|---|---|---|
-| core clock, setup | 680 ps | +10.4 ps func, +334.1 ps shift; TNS 0 | +13.6 ps func, +333.8 ps shift; TNS 0 |
-| hold, every corner and mode | 8 ps uncertainty | +9.9 ps at FF, +25.7 ps at SS | +9.9 ps at FF, +25.7 ps at SS |
-| clock insertion delay (`make check-clock`) | 380 ps | 254.9 to 287.7 ps at SS, 167.1 to 194.6 ps at FF | 254.9 to 287.8 ps, 167.1 to 194.6 ps |
-| clock skew (`make check-clock`) | 60 ps | 32.8 ps at SS, 27.5 ps at FF | 32.9 ps, 27.5 ps |
-| skew at the port registers (sign-off) | 34 ps | 18.5 ps | 18.3 ps |
+| core clock, setup | 680 ps | +8.5 ps func, +393.5 ps shift; TNS 0 | +8.5 ps func, +391.0 ps shift; TNS 0 |
+| hold, every corner and mode | 8 ps uncertainty | +6.4 ps at FF, +20.3 ps at SS | +6.4 ps at FF, +20.3 ps at SS |
+| clock insertion delay (`make check-clock`) | 380 ps | 244.9 to 278.3 ps at SS, 163.4 to 190.6 ps at FF | 244.9 to 278.4 ps, 163.2 to 190.7 ps |
+| clock skew (`make check-clock`) | 60 ps | 33.4 ps at SS, 27.2 ps at FF | 33.4 ps, 27.5 ps |
+| skew at the port registers of `clk` (sign-off) | 34 ps | 16.4 ps | 16.4 ps |
 | throughput, `FIGURE cycles_per_job` | 34 or fewer | 32.08 | 32.08 |
-| SLVT share (`make check-layout`) | 25% | 14.6% (19,756 of 135,316 logic cells) | 14.6% (19,760 of 135,497) |
-| static IR drop, VDD and VSS | 3% per rail | 1.39% and 1.67% | 1.37% and 1.66% |
-| power on the workload | none | 225.8 mW, 151.8 mW of it in the SRAMs | 225.4 mW |
-| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, and on another 108 drawn with seed 7) | 0 (DRC on the 108 windows of seed 0) |
-| outline, die area | about 1.4:1, 62% at the start; die at most 51,520 um2 | 263.628 x 187.92 um core, 1.40:1, 61.5% at the start, 68.4% at the end; die 51,510 um2 | the same outline |
-| size at 8 lanes | about 117,000 cells (corrected plan) | 116,911 synthesized, 135,316 placed | 117,087 in its reference, 135,497 placed |
-| coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
+| SLVT share (`make check-layout`) | 25% | 12.2% (15,024 of 123,192 logic cells) | 12.2% |
+| static IR drop, VDD and VSS | 3% per rail | 1.58% and 1.38% | 1.53% and 1.37% |
+| power on the workload | 219.0 mW (base), 218.7 mW (revision) | 217.62 mW, 151.8 mW of it in the SRAMs | 217.26 mW |
+| standard-cell area | 20,220 um2 (base), 20,260 um2 (revision) | 18,137.1 um2 | 18,171.4 um2 |
+| DRC, LVS, router DRC, opens | 0 | 0 | 0 |
+| outline, die area | about 1.4:1, 62% at the start; die at most 51,520 um2 | 263.628 x 187.92 um core, 1.40:1, 57.5% at the start (pending), 62.9% at the end; die 51,510 um2 | the same outline |
+| size at 8 lanes | about 117,000 cells (corrected plan) | 111,372 synthesized, 123,192 placed | 111,558 in its reference, 123,383 placed |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | 99.8% and 99.6% |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 19 of 20 |
-| ECO disturbance | at most 200 cells added, 600 moved | | 181 added (176, and 5 slew buffers of the repair), 8 moved, 26 resized |
-| placement regions (`make check-layout`) | members inside | east band 17,126 of 17,368 members inside with 242 repeaters on the way in, 57.9% of its rows; window address region 46 of 47 and one repeater, 48.0% | east band the same; window address region 65 of 66 with the change's cells in the room, 4.6% |
+| ECO disturbance | at most 200 cells added, 600 moved | | 191 added (187, and 4 buffers of the repair), 10 moved, 398 resized |
+| placement regions (`make check-layout`) | members inside | east band 15,648 of 15,867 members inside with 219 repeaters on the way in, 52.0% of its rows; window address region 51 of 51, 39.7% | east band the same; window address region 73 of 73 with the change's cells in the room, 4.4% |
 | sign-off in func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 
 The requirements estimate the block at about 82,000 placed instances. The trial synthesis at 8 lanes gave about
@@ -162,7 +165,7 @@ planned size was corrected rather than the lanes cut (the specification, section
 |---|---|---|
 | customer's estimate | about 82,000 placed instances | the requirements |
 | corrected plan | about 117,000 (116,786 synthesized) | trial synthesis at commit `aaa1b89` (`runs/synth_shared_banks.rst`) |
-| measured | 116,911 synthesized, 135,316 placed | run H's sign-off run |
+| measured | 111,372 synthesized, 123,192 placed | run K's sign-off run |
 
 What is closed
 --------------
@@ -204,12 +207,12 @@ What is open
 - The revision's sweep of `HEIGHT` writes shows which height whole jobs took, not that the count settles in its three
   cycles; that rests on timing analysis, and that the hold lasts exactly two cycles on job control's assertion, which
   sign-off's mutant check leaves out. The idle-block case of review finding M2 runs once, with a window half closed by
-  holding 16 windows. The revision's worst slew is 319.1 ps against the 320 ps limit, on the `HEIGHT` strobe's wire to
-  its 13 update cells.
+  holding 16 windows. The revision's worst slew is 290.2 ps against the 320 ps limit, at an update cell of `HEIGHT` on
+  the strobe's wire (run K).
 - Sign-off's second draw of mutants (seed 7) leaves the same six kinds of survivor in the revision as in the base (25
   of 30); the three clock-gate survivors fail the revision's gate run (`runs/mutants_seed7.rst`).
 - The block is above the 110,000 synthesized cells up to which the requirements expect a whole sign-off run to fit
-  this machine. Run H's fitted.
+  this machine. Run K's fitted.
 
 Hand-off views
 --------------
@@ -228,20 +231,20 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the base layout through GDS, the floorplan, trial-tree, layout and clock checks, the scan and reset simulations, the early sign-off check and equivalence |
+| `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the base layout through GDS, the floorplan, trial-tree, layout and clock checks, the scan and reset simulations, the register file's bench of core resets, the early sign-off check and equivalence |
 | `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 3 h 53 min at 8 threads for release 1.2 (3 h 15 min for release 1.1, 2 h 58 min for release 1.0) |
 | `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
 | `make build/spce/eco_final/spce.odb` | the row-clamping revision: the ECO, repair and final stages on the base's closed database |
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
 | `make views`, `make views-eco` | the hand-off views of each revision |
 | `make check-views`, `make check-views-eco` | each revision's timing models at SS and FF against its last sign-off run, port by port |
+| `make regs-reset-sim`, `make regs-reset-sim-eco` | the bench of the APB side and register file across core resets at every phase of the two clocks, on each revision's RTL |
 | `make clamp-mutants` | the revision's bench on copies of its RTL with a count mixed from two heights and without the hold on `HEIGHT`, each of which must fail, and on an unchanged copy |
 | `make check-clock-trial`, `make report-paths` | the clock check on the trial tree before routing, and the worst paths into, out of and inside the east band at placement, on the trial tree and routed |
 | `make synth`, `make equivalence`, `make equivalence-eco`, `make lint`, `make image`, `make image-eco` | synthesis, equivalence of each revision's final netlist with its RTL, lint, the layout pictures |
 | `python3 model/gen_cases.py` | the test cases, from the reference model |
 
-The ECO and its equivalence run in `make signoff` only. CI passed all 11 of its steps in 22 minutes in its dry run of
-commit `5b05cc6` in a clean clone with an empty `HOME`, at 4 threads (3 for the design checks) beside a whole sign-off
-run, and its layout came out bit for bit as run H. `build/` can be a link to a folder outside the checkout. A stage is redone when the content of its inputs
-changes. Open items stand in `signoff/pending` with their figures, and every run that decided something has a record in
+The ECO and its equivalence run in `make signoff` only. CI runs 12 steps at 8 threads (6 for the design checks beside
+the layout); its run of commit `c58add4`, with 11, took 39 minutes. `build/` can be a link to a folder outside the
+checkout. A stage is redone when the content of its inputs changes. Open items stand in `signoff/pending` with their figures, and every run that decided something has a record in
 `runs/`. The design is flat, so each sign-off run is also its flat timing across the hierarchy.
