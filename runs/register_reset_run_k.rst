@@ -219,4 +219,4 @@ Every own check passes on run K and its revision, each failing on its bad case w
 (EQUIVALENT), ``check-eco``, ``check-layout-eco``, ``check-clock-eco``, ``scan-sim-eco``, ``reset-sim-eco``,
 ``gate-sim-eco`` (24 of 24), ``regs-reset-sim-eco``, ``clamp-mutants``, ``equivalence-eco`` (EQUIVALENT),
 ``check-views`` (0 of 2,380 arcs over the bar) and ``check-views-eco`` (0 of 2,436). Sign-off's DRC on the second
-draw of windows (seed 7) and the clean ``make signoff`` of the commit were not run.
+draw of windows (seed 7, 108 of 540) passes on both revisions. The clean ``make signoff`` of the commit was not run.

@@ -148,7 +148,7 @@ figure that involves the SRAMs is an estimate, because the fakeram macros have t
 | static IR drop, VDD and VSS | 3% per rail | 1.58% and 1.38% | 1.53% and 1.37% |
 | power on the workload | 219.0 mW (base), 218.7 mW (revision) | 217.62 mW, 151.8 mW of it in the SRAMs | 217.26 mW |
 | standard-cell area | 20,220 um2 (base), 20,260 um2 (revision) | 18,137.1 um2 | 18,171.4 um2 |
-| DRC, LVS, router DRC, opens | 0 | 0 | 0 |
+| DRC, LVS, router DRC, opens | 0 | 0 (DRC on 108 of 540 windows, and on another 108 drawn with seed 7) | 0 (the same two draws) |
 | outline, die area | about 1.4:1, 62% at the start; die at most 51,520 um2 | 263.628 x 187.92 um core, 1.40:1, 57.5% at the start (pending), 62.9% at the end; die 51,510 um2 | the same outline |
 | size at 8 lanes | about 117,000 cells (corrected plan) | 111,372 synthesized, 123,192 placed | 111,558 in its reference, 123,383 placed |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | 99.8% and 99.6% |
