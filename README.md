@@ -245,6 +245,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | `python3 model/gen_cases.py` | the test cases, from the reference model |
 
 The ECO and its equivalence run in `make signoff` only. CI runs 12 steps at 8 threads (6 for the design checks beside
-the layout); its run of commit `c58add4`, with 11, took 39 minutes. `build/` can be a link to a folder outside the
+the layout). A dry run of `.ci/run` on commit `b8ad03f` in a clean clone with an empty `HOME` passed all 12 and the
+design checks in 16 minutes, and its final DEF came out bit for bit as run K's. `build/` can be a link to a folder outside the
 checkout. A stage is redone when the content of its inputs changes. Open items stand in `signoff/pending` with their figures, and every run that decided something has a record in
 `runs/`. The design is flat, so each sign-off run is also its flat timing across the hierarchy.
