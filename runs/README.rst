@@ -264,3 +264,8 @@ and hold at the worse corner, on estimated wires at placement and on extracted w
      - ``make signoff`` from a clean clone of commit ``9f667fb``
      - 24 of 24 steps in 3 h 53 min; SIGNOFF PASS for ``spce`` and ``spce_eco``; the base's final DEF bit for bit
        run H's, the revision's the one signed off for the release
+   * - ``release_1_3.rst``
+     - release
+     - ``make signoff`` from a clean clone of commit ``2592c5b``
+     - 26 of 26 steps in 2 h 26 min; SIGNOFF PASS for ``spce`` and ``spce_eco`` with their goals; both final DEFs bit
+       for bit run K's

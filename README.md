@@ -19,8 +19,8 @@ floorplan document, section Regions). `doc/images/layout_eco.png` shows the revi
 it adds in red: in that room, beside the register file in the south-east, beside `hold_valid` in job control, and at
 the job pins in the south-west.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
 Release 1.3 recovers power and standard-cell area on both revisions, on the same outline, macros, pins and power grid.
 Its goals are in the limits: at most 219.0 mW and 20,220 um2 on the base, 218.7 mW and 20,260 um2 on the revision
@@ -60,10 +60,16 @@ revision), and these figures:
 | ECO cells added | 200 | | | 191 (187 and 4 repair buffers) |
 
 Release 1.3 aimed at +10 ps of setup at SS in `func`. Run K keeps +8.5 ps, since a closing margin of 9 ps cost power
-and gave no more at sign-off (trial e3 in the run record). What is still open for the release:
+and gave no more at sign-off (trial e3 in the run record).
 
-- The clean `make signoff` of the release commit, with both revisions signed off and both final DEFs as signed off.
-  Until it has run, release 1.2 (commit `9f667fb`) is the last released state.
+Release 1.3 is commit `2592c5b` (`runs/release_1_3.rst`). `make signoff THREADS=8` in a clean clone of that commit,
+with an empty `build/` and `HOME`, rebuilt both revisions from the RTL to GDS and passed all 26 of its steps in
+2 h 26 min (8,740 s): SIGNOFF PASS for the base and for the row-clamping revision with their goals, sign-off's record
+check holding both to `runs/signoff.csv`, and every own check passing, those with a bad case failing on it. Both final
+DEFs came out bit for bit as run K's, so the figures above hold for the release.
+
+Still open after release 1.3:
+
 - The start utilization on the frozen outline is 57.5% with the smaller netlist, against the 62% at which the outline
   was frozen (`signoff/pending`).
 - Seed 7's survivor 101 differs from the revision at the lambda macro's address pin, and only an APB3 violation at a
@@ -232,7 +238,7 @@ which also says which tool runs each step. The ASAP7 platform is taken from `$FL
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: the design, bench, mutant and coverage checks beside synthesis, the base layout through GDS, the floorplan, trial-tree, layout and clock checks, the scan and reset simulations, the register file's bench of core resets, the early sign-off check and equivalence |
-| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 3 h 53 min at 8 threads for release 1.2 (3 h 15 min for release 1.1, 2 h 58 min for release 1.0) |
+| `make signoff` | both revisions: the whole sign-off of each final layout, its DRC on a second draw of windows (seed 7), every own check of each, equivalence, the hand-off views and their comparison with sign-off; 2 h 26 min at 8 threads for release 1.3 (3 h 53 min for release 1.2, 3 h 15 min for release 1.1, 2 h 58 min for release 1.0) |
 | `make layout` | floorplan, power grid, placement, clock tree, routing, closing and final GDS, each stage saved in `build/spce/STAGE/` |
 | `make build/spce/eco_final/spce.odb` | the row-clamping revision: the ECO, repair and final stages on the base's closed database |
 | `make eco-source`, `make eco-synth`, `make eco-reference` | the patched copy of the sources in `build/spce_eco/src/`, its synthesis, and the revision's gate-level reference (the change on the base synthesis netlist) |
