@@ -448,7 +448,8 @@ APB transfers
 
 Every access takes more than one ``pclk`` cycle, so ``apb_pready`` is low in the first cycle of the access phase. The
 access is carried to the core clock and performed there, and ``apb_pready`` rises with the read data and the error flag
-once the core has answered. An access takes six ``pclk`` cycles, the setup cycle and five access cycles.
+once the core has answered. An access takes six ``pclk`` cycles, the setup cycle and five access cycles. The first
+access after a ``presetn`` that cut an access short can take seven.
 
 The APB side follows the core reset through its own synchronizer of ``rst_n``. While it sees the core in reset, an access
 completes in its second access cycle with ``apb_pslverr`` high and is not performed. At the end of a core reset this
